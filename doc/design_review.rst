@@ -1,0 +1,100 @@
+Luoyang-BCHD design review
+==========================
+
+The plan was reviewed before any design work, in three independent passes by readers who had no part in it and
+had only the requirements and the plan. One pass worked normal codewords through the design, one its limits,
+errors and mode changes, and one its budgets against the ASAP7 kit. Each reported only faults that it could show
+with a concrete case, and every failing case below was confirmed with a GF(2^14) model, a cycle count or the
+kit's files. Findings R1 to R6 came from that review, and S1 to S3 from a second review of the plan as fixed for
+implementation. All nine held, and the Luoyang-BCHD specification carries every fix. "Covered by" names the
+testbench run or check that shows the fix, and says "not run yet" where that run has not happened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The key equation formed T = S Gamma mod x^48 and also started Berlekamp-Massey from Lambda = B = Gamma,
+       so the erasures counted twice. One wrong erased bit and no error gave L = 2 with one root and was called
+       uncorrectable. f = 16 with e = 16 gave a degree-32 locator with wrong roots in every trial, and the
+       errors-only length rule 2L <= r gave degree 40 there.
+     - One formulation: Lambda = B = Gamma, L = f, r = f to 47, discrepancies read from Delta seeded with T.
+       The length changes when delta is nonzero and 2L <= r + f, to L = r + 1 + f - L. Omega = S Psi mod x^48,
+       never T Psi.
+     - Reference model against the true error pattern. Testbench run review with (e, f) = (0, 1), (1, 1) with
+       the erased bit right and wrong, (0, 16), (16, 16), (2, 16), (8, 16), (12, 12), (20, 4), (23, 2), (24, 0).
+       Key-equation unit testbench (every f from 0 to 16 with e at its largest, erased bits right and wrong).
+   * - R2
+     - high
+     - The key-equation time followed f and e (about 528 cycles at f = 16, 648 at f = 1 with every phase run).
+       At LANES = 8 the Chien search has no spare cycle, so a heavy codeword after light ones pushed every later
+       search back for good. A sustained run of 20 to 32 codewords gave 1,067 to 1,080 cycles a codeword
+       against the limit of 1,066.
+     - Fixed key-equation schedule of 744 cycles for every f and e. Each Chien search starts D = 745 cycles
+       after its key-equation load at the earliest, and the result waits in a hand-off register.
+     - Testbench run workload (``FIGURE codeword_cycles``) and the check that every interval between last beats
+       is exactly G cycles, in the runs workload, review, sweep and uncorrectable. Run sweep for f = 0 to 16
+       with e at its largest.
+   * - R3
+     - medium
+     - The first floorplan put the erasure locator, key equation and syndrome bank (about 22,000 cells) in the
+       middle column over the slot bank, near 77% local density, with the west column near 20%.
+     - The erasure locator and key equation move to the west column beside the 64x28 they read. Each region is
+       sized from its unit's cell count.
+     - Placement density map and placed timing by unit of the first placed run (run 1 of the run table).
+       Global-route congestion map (not run yet).
+   * - R4
+     - medium
+     - The stock platform settings bar SDF* and ICG*, and the technology set-up may only tighten. Taken as the
+       starting list, they leave synthesis and scan insertion no scan flop and no clock gate.
+     - The set-up starts from the kit's Liberty and LEF views, and the stock list, written for a flow with
+       neither scan nor clock gating, is not inherited. The specification gives the reason.
+     - First synthesis and scan run (run 1 of the run table), whose netlist holds ICG and SDFH cells, and the
+       CI layout check of the chains and scan flops.
+   * - R5
+     - low
+     - At LANES = 9 or 10 the first group is padded. A root on a padded lane, a position that does not exist,
+       would raise the root count and let a failed decode pass.
+     - The Chien search leaves the padded lanes out of its root count and its mask.
+     - Reference-model check of a root on a padded position. Chien unit testbench case with a root at
+       position 8,528 and on the first padded lane, at LANES = 9 and 10. LANES = 8 has no padding.
+   * - R6
+     - medium
+     - The slot macros' M4 supply stripes run horizontally like M8, so only M9 straps reach them. At an M9 pitch
+       above 8.93 um some macro would get no via stack.
+     - M9 straps 1.2 um wide, each supply at a 6.0 um pitch, so every 8.93 um macro lies under a whole strap
+       of each supply.
+     - Sign-off macro, power grid and IR drop checks on the first routed layout (not run yet).
+   * - S1
+     - high
+     - The fixed search start D had no rule for a stalled output. With the output stopped, the next key-equation
+       result and the next load still came at their fixed times, so a codeword could be overwritten and lost.
+     - D is the earliest start. A Chien search also waits for the previous one to end. The key equation holds
+       its result in the hand-off register until the Chien stage takes it and loads new syndromes only when
+       free. The syndrome stage holds its final syndromes until then.
+     - Testbench run backpressure (output stopped until all eight slots are full, then random ready and gaps).
+   * - S2
+     - high
+     - Skew between the ``clk`` and ``s_axil_aclk`` pins was not budgeted. The hold checks between the two
+       domains assumed none, so hold could fail in the controller after a clean block sign-off, where the
+       block's timing model does not show these paths.
+     - At most 20 ps of skew between the two clock pins. The constraints add it to the setup and hold
+       uncertainty of paths between the two clocks only, and the integration notes make it a checked
+       requirement on the controller.
+     - Functional and shift constraints. Sign-off timing at SS and FF (not run yet).
+   * - S3
+     - high
+     - The uncorrectable check used the locator degree instead of the length L. A codeword plus
+       g(x) / m47(x) has S_1 to S_46 and S_48 zero and S_47 nonzero. L reaches 47 at r = 46, but Lambda holds
+       degrees up to 32 only, so Psi becomes a constant. Its degree 0 looks fine and the root count 0 matches,
+       and the codeword passed as corrected.
+     - L is kept at full width (7 bits). The codeword is uncorrectable when L > floor((48 + f) / 2) or L
+       differs from deg(Psi).
+     - Testbench run uncorrectable (the pattern is one of its vectors) and the reference model's own check.
+       Key-equation unit testbench, with length failures from g(x) / m_j(x) for j = 25, 33, 41, 45 and 47.

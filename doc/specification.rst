@@ -1,0 +1,728 @@
+Luoyang-BCHD specification
+==========================
+
+Luoyang-BCHD is the BCH decoder of one NAND channel in our four-channel SSD controller, which places four copies
+of it. It takes 8,528-bit codewords on a 32-bit AXI4-Stream input, together with an erasure flag for every bit
+from the channel's read sequencer. It corrects any pattern of e errors and f erasures with 2e + f <= 48 and
+f <= 16, and it sends the 8,192 data bits on a 32-bit AXI4-Stream output with a status word on the last beat.
+The block sustains one codeword every 1,066 cycles of its 850 MHz core clock. An AXI4-Lite slave on a clock of
+half that rate holds the control, interrupt and counter registers.
+
+The block is built on ASAP7 from about 48,000 standard cells and nine SRAM macros, and it is implemented flat as
+one level named ``bchd``. At this size a flat layout run takes minutes, and it keeps timing, IR drop and scan in
+one place. The parallel syndrome, inversionless Berlekamp-Massey and Chien structures follow "Design and
+implementation of codec based on BCH error correction algorithm" (Application of Electronic Technique, 2022),
+sections 2 and 3. The erasure handling is our own.
+
+Everything seen at the ports and in the registers is given in the Luoyang-BCHD interface document. This document
+describes how the block works inside and what it is built from.
+
+The code
+--------
+
+The code is a narrow-sense binary BCH code over GF(2^14). The field polynomial is the primitive
+p(x) = x^14 + x^10 + x^6 + x + 1 (0x4443), and alpha is the root x. A field element is a 14-bit vector whose
+bit b is the coefficient of alpha^b. The generator g(x) is the least common multiple of the minimal polynomials
+of alpha^1, alpha^3, ..., alpha^47. These are 24 distinct polynomials of degree 14, so g(x) has degree 336 and
+t = 24. The code is shortened from 16,383 bits to n = 8,528 bits, with k = 8,192 data bits and 336 parity bits,
+and it is systematic.
+
+Stream bit s (0 to 8,527) is the coefficient of x^(8527 - s). We call i = 8527 - s its position and
+X = alpha^i its locator, so the first data bit is the highest power and the last parity bit is position 0. The
+data bits are stream bits 0 to 8,191, and a codeword is c(x) = m(x) x^336 + (m(x) x^336 mod g(x)). The
+Luoyang-BCHD interface, section Input stream, maps stream bits to beats and flags.
+
+All 48 syndromes S_j = r(alpha^j), j = 1 to 48, are computed directly from the received word r(x). The
+identity S_2j = S_j^2 is not used.
+
+Data flow
+---------
+
+A codeword passes through five stages, each working on a different codeword. Codewords keep their order, and
+the eight slots are used in ring order 0, 1, ..., 7, 0 and so on. The cycle counts below are for LANES = 8,
+where G = ceil(8,528 / LANES) = 1,066 groups make a codeword.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 38 20
+
+   * - Stage
+     - Module
+     - Work
+     - Cycles per codeword
+   * - Landing
+     - ``bchd_ingest``
+     - Writes the slot, counts the flags, writes the first 16 erasure positions, checks framing
+     - 267 (one beat a cycle)
+   * - Syndrome
+     - ``bchd_syndrome``, ``bchd_erasure_locator``
+     - Reads the slot back into S_1 to S_48, LANES bits a cycle, and builds Gamma(x) alongside
+     - G = 1,066
+   * - Key equation
+     - ``bchd_key_equation``
+     - Modified syndromes, Berlekamp-Massey, evaluator, Forney values, checks
+     - 744, fixed
+   * - Chien search
+     - ``bchd_chien``
+     - Tests LANES positions a cycle, makes the flip mask, counts roots
+     - G = 1,066
+   * - Correction and output
+     - ``bchd_correct``
+     - Reads the slot at the search's pace, flips bits, sends 256 beats
+     - paced by the search
+
+**Landing.** Beats pass an input register and a four-beat FIFO, which lets ``s_axis_tready`` come from a flop
+that is set a cycle ahead. A packing stage turns the 32-bit beats into 34-bit slot words (17 beats make 16
+words, since 17 x 32 = 16 x 34 = 544) and counts the erasure flags. Beats whose flags can be among the first 16
+of the codeword go to a small queue, from which the stream index of each flagged bit is written to the erasure
+list, two to a word. Landing reports a slot as landed only after its last data word and its last list word are
+written. It runs four times as fast as decoding (267 against 1,066 cycles), so a 4 KiB page of four codewords
+lands in about the time one codeword is decoded.
+
+**Syndrome.** The syndrome bank reads the slot back one word at a time into a small bit buffer and takes LANES
+bits a cycle. With lane 0 the highest power of the group, every register steps as
+S_j <- S_j alpha^(j LANES) + sum over lanes l of r_l alpha^(j (LANES - 1 - l)), all by constant matrices. The
+reader moves on to the next landed slot before the current codeword ends, so codewords follow each other with
+no idle cycle. When a codeword starts, the erasure locator reads its erasure list, turns each stream index s
+into X = alpha^(8527 - s) and X^-1 = alpha^(s - 8527) in a three-stage pipeline, and multiplies (1 + X x) into
+Gamma(x) with 16 multipliers, one erasure a cycle. It finishes within f + 7 cycles, far inside the 1,066 cycles
+of the syndromes. The final syndromes and the locator's result wait together at the front until the key
+equation loads them.
+
+**Key equation.** The key-equation unit runs the algorithm of the next section on a fixed schedule of 744
+cycles (section Key-equation schedule) and leaves its result in a hand-off register.
+
+**Chien search.** The Chien stage loads Psi from the hand-off register, already scaled to the first group, and
+every cycle multiplies coefficient k by alpha^(k LANES). Lane l adds Psi_0 and coefficient k times
+alpha^(k l) for k = 1 to 32, so lane l of group g tests Psi(alpha^-i) at the position of virtual bit
+LANES g + l. The lane results are registered, and the next stage turns them into the flip mask, the root count
+and, after the last group, the status word.
+
+**Correction and output.** The correction stage gathers mask bits into 34-bit words. It reads a slot word in
+the cycle that its last mask bit arrives, so the read data meets a complete mask word and is corrected straight
+off the macro. The corrected words feed a two-word window from which 32-bit beats are cut, and the beats leave
+through an output register and a one-entry skid buffer, so every ``m_axis_*`` output comes from a flop. Words 0
+to 240 hold the data bits (word 240 also holds parity bits 8,192 and 8,193), and the slot is freed once word 240
+has been read. The parity words are never read, and their mask bits only count roots. Beat 255 waits for the
+status, which is known after the last group.
+
+A codeword with a framing error passes through every stage like any other, which keeps the ring order. Its
+search flips nothing, and the correction stage sends zeros for it.
+
+From its last input beat to its last output beat, a codeword takes the landing pipeline, G syndrome cycles,
+D = 745 cycles from the load to the search start, G search cycles and the output pipeline. That is
+2 x 1,066 + 745 = 2,877 cycles plus a few cycles of pipeline (about 3.4 us) when the block is otherwise idle. The
+workload run measures 2,890 cycles.
+
+Decoding algorithm
+------------------
+
+The reference model and the RTL compute exactly the following.
+
+1. f is the number of erasure flags among the codeword's 8,528 valid bits when ``CTRL.ERASURE_EN`` is 1 and
+   that number is at most 16. With more than 16 flags, f = 0 and the codeword is marked ``erasure_overflow``
+   (decoded errors-only). With ``CTRL.ERASURE_EN`` at 0, f = 0, there is no overflow, and the flags are ignored.
+   The first f flags in stream order are the erasures.
+2. The erasure locator is Gamma(x) = product over the erasures of (1 + X_e x), of degree f with Gamma_0 = 1.
+3. S(x) = S_1 + S_2 x + ... + S_48 x^47, and the modified syndromes are T(x) = S(x) Gamma(x) mod x^48.
+4. Berlekamp-Massey runs without inversion, initialized with the erasures and reformulated so that the
+   discrepancy is read off a polynomial instead of being summed:
+
+   ::
+
+      Lambda = Gamma, B = Gamma, Delta = T, Theta = T, L = f, gamma = 1
+      for r = f .. 47:
+          delta  = Delta[r]
+          Lambda' = gamma * Lambda + delta * x * B          (mod x^33)
+          Delta'  = gamma * Delta  + delta * x * Theta      (mod x^48)
+          if delta != 0 and 2L <= r + f:
+              B = Lambda, Theta = Delta, L = r + 1 + f - L, gamma = delta
+          else:
+              B = x * B (mod x^33), Theta = x * Theta (mod x^48)
+          Lambda = Lambda', Delta = Delta'
+      Psi = Lambda
+
+   Psi is the errata locator, with at most 33 coefficients. deg(Psi) is the index of its highest nonzero
+   coefficient (0 to 32).
+5. The length check fails when L > floor((48 + f) / 2) or L != deg(Psi).
+6. The evaluator is Omega(x) = S(x) Psi(x) mod x^48. It is formed from S, never from T, because Psi already
+   contains Gamma and T Psi would count the erasures twice.
+7. For each erasure e, with y = X_e^-1, the unit forms Omega(y) and Psi'(y) = sum over odd k of
+   Psi_k y^(k-1). If Psi'(y) = 0, the Forney check fails. Otherwise the erasure's value is 0 when
+   Omega(y) = 0 (a zero erasure, the erased bit was right) and 1 when Omega(y) = Psi'(y). Any other value fails
+   the Forney check.
+8. The Chien search tests every position i = 0 to 8,527 and finds a root where Psi(alpha^-i) = 0. The root count
+   covers the 8,528 real positions only. The root check fails when the root count differs from deg(Psi).
+9. A codeword is uncorrectable when any check fails or it has a framing error. With a failed length or Forney
+   check, or a framing error, no bit is flipped. Otherwise every root flips its bit, except a root at a zero
+   erasure. The root check is known only at the end, so its codeword's flips are already applied, and the
+   status marks it uncorrectable.
+10. The corrected count is the number of flipped bits over all 8,528 positions, parity included, and it is
+    reported as 0 for an uncorrectable codeword. The Luoyang-BCHD interface, section Output stream, gives the
+    status fields and the order of the causes.
+
+The hardware keeps only what a correctable codeword can need, and the checks catch everything else:
+
+* Lambda and B are kept mod x^33. A correctable codeword has 2e + f <= 48 and f <= 16, so its locator has
+  degree e + f <= 24 + f / 2 <= 32.
+* Delta and Theta are kept mod x^48, because the loop never reads a discrepancy above Delta[47].
+* L is kept at full width, 7 bits, because it can reach 64 (r = 47, f = 16). The truncated Lambda cannot show
+  a degree above 32, so the length check must compare L itself. For example, a codeword plus g(x) / m47(x),
+  where m47 is the minimal polynomial of alpha^47, has S_1 to S_46 and S_48 zero and S_47 nonzero. L jumps to
+  47 at r = 46, and the only new term of Lambda is delta x^47 B, which the truncation drops. Psi is then a
+  nonzero constant of degree 0 with no roots, so the root check passes, and only L = 47 > 24 marks the codeword
+  uncorrectable.
+* Forney's formula gives an erasure's value as Omega(y) / Psi'(y). In a binary code that value must be 0 or 1,
+  and a value in {0, 1} means that Omega(y) is 0 or equals Psi'(y). Two comparisons therefore replace the
+  division, and any other pair of values marks the codeword uncorrectable.
+
+Rate and back-pressure
+----------------------
+
+With input always offered and output always ready, the syndrome stage takes one group every cycle with no
+bubble between codewords, and the key equation loads in the cycle after a codeword's last group. The Chien
+search starts exactly D = 745 cycles after that load and also runs one group every cycle with no bubble. The
+last beats of successive codewords are then exactly G cycles apart, 1,066 at LANES = 8. That is 8 codeword bits
+a cycle, 6.8 Gb/s or 0.85 GB/s at 850 MHz (0.82 GB/s of data), which matches an 800 MT/s channel.
+
+The key equation has a fixed latency because at LANES = 8 no stage has a spare cycle. With a latency that
+followed the error pattern, a heavy codeword after light ones would push every later search back, and the delay
+would never be recovered. With the fixed schedule the timing works out by itself. If codeword n loads at cycle
+c, its search runs from c + 745 to c + 1,810. Codeword n + 1 loads at c + 1,066, and its result reaches the
+hand-off register at c + 1,066 + 744 = c + 1,810, the cycle of search n's last group. The Chien stage takes it
+there, and search n + 1 starts at c + 1,811, again D after its own load.
+
+A stall only delays codewords, and never loses or reorders them. The rules are:
+
+* D is the earliest start of a Chien search, counted from its key-equation load.
+* A Chien search also waits until the previous search has passed its last group.
+* The key equation keeps its result in the hand-off register until the Chien stage takes it. While the
+  register is full, a newer result waits in the working registers and ``ke_ready`` stays low.
+* The key equation loads new syndromes only when it is free.
+* The syndrome stage holds its final syndromes, and the erasure locator its Gamma, until the key equation loads
+  them, and the syndrome stage takes no further group until then.
+* The Chien search stalls whenever the correction stage cannot take its mask, and the correction stage stalls
+  when its output register and skid entry are both full.
+* Landing claims a slot only when one is free.
+
+When the output stops, the codewords stack up as follows: the search of codeword n stalls, the hand-off
+register holds n + 1, the key equation's working registers hold n + 2, the syndrome front holds n + 3, and
+codewords n + 4 to n + 7 land. All eight slots are then in use and ``s_axis_tready`` stays low until the output
+moves again.
+
+At the sustained rate a slot is held from its claim to the read of word 240, which is about
+267 + 1,066 + 745 + 1,025 = 3,103 cycles, so about three slots are in use. The other five let a page of four
+codewords land at the full input rate while the previous page decodes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 10 10
+
+   * - Unit
+     - Module
+     - Function
+     - Cells (plan)
+     - Cells (synthesized)
+   * - Landing
+     - ``bchd_ingest``
+     - Input stream, 32-to-34 packing, flag count, erasure positions, framing checks
+     - part of 9,000
+     - 3,160
+   * - Slot buffer
+     - ``bchd_slot_buffer``
+     - Eight slot SRAMs, their port muxes, slot pointers and counts
+     - part of 9,000
+     - 372
+   * - Syndrome bank
+     - ``bchd_syndrome``
+     - 34-to-LANES unpacking, 48 syndrome registers
+     - 5,000
+     - 5,770
+   * - Erasure locator
+     - ``bchd_erasure_locator``
+     - Index-to-locator conversion, Gamma expansion with 16 GF(2^14) multipliers
+     - 7,000
+     - 8,550
+   * - Key equation
+     - ``bchd_key_equation``
+     - Modified syndromes, erasure-initialized Berlekamp-Massey, evaluator, Forney values, checks
+     - 10,000
+     - 19,847
+   * - Chien search
+     - ``bchd_chien``
+     - LANES lanes over 32 coefficients, root count, flip mask, status
+     - 17,000
+     - 14,089
+   * - Correction and output
+     - ``bchd_correct``
+     - Slot read, XOR, 34-to-32 packing, output stream
+     - part of 9,000
+     - 1,601
+   * - Registers
+     - ``bchd_regs``
+     - AXI4-Lite slave, control, status, counters, interrupt, event crossing
+     - part of 9,000
+     - 1,175
+   * - Total
+     - ``bchd``
+     -
+     - 48,000
+     - 55,596
+
+The common modules are counted in the units that use them: ``bchd_gf_mul`` (a variable-by-variable GF(2^14)
+multiplier), ``bchd_clock_gate`` (the kit's ICGx1 cell), the SRAM wrappers ``bchd_sram_256x34`` and
+``bchd_sram_64x28``, and the package ``bchd_pkg`` with the code constants and field functions. Every SRAM and clock
+gate sits behind a wrapper. The total also holds 1,032 cells at the top level and in the erasure-list wrapper,
+mostly port buffers and the 64x28 port mux.
+
+The first synthesis at LANES = 8 (run 1 of the run table) came to 55,596 cells, above the plan's 48,000 because
+the key equation holds about 4,200 flops in its input bank, rings and hand-off register, twice the plan's estimate.
+A wider Chien search only moves the count further from 48,000 (about 3,100 more cells in the search and 500 in the
+syndrome bank at LANES = 10, from the unit runs), so LANES stays at 8.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 8 54
+
+   * - Wrapper
+     - Macro
+     - Count
+     - Holds
+   * - ``bchd_sram_256x34``
+     - ``fakeram7_256x34``
+     - 8
+     - One codeword a slot, in words 0 to 250 (``u_slot_buffer.g_slot[s].u_sram.u_macro``, s = 0 to 7)
+   * - ``bchd_sram_64x28``
+     - ``fakeram7_64x28``
+     - 1
+     - The erasure lists of all eight slots (``u_erasure_list.u_macro``)
+
+A slot word holds 34 stream bits, and bit b of word w is stream bit 34w + b. A codeword needs
+ceil(8,528 / 34) = 251 words, and the last one, word 250, holds 8,528 - 250 x 34 = 28 valid bits. Five of the
+256 words stay unused. The stream side works in 32-bit beats instead: ceil(8,528 / 32) = 267 input beats, the
+last with 8,528 - 266 x 32 = 16 bits, and 8,192 / 32 = 256 output beats.
+
+The erasure list of slot s is words 8s to 8s + 7 of the 64x28. Word 8s + m holds entry 2m in bits 13:0 and entry
+2m + 1 in bits 27:14. An entry is the stream index s (0 to 8,527, which fits in 14 bits) of an erasure, in stream
+order. Sixteen entries at two a word make eight words a slot, and eight slots fill the 64 words exactly.
+
+Both macros are single-port. A slot belongs to one stage at a time (landing writes it, then the syndrome bank and
+later the correction stage read it), so no slot macro ever has two users in a cycle, and its port mux is a plain
+select. The erasure list is written by landing and read by the erasure locator, always for different slots. When
+both want it in one cycle, the locator's read goes first and landing holds its write, dropping
+``s_axis_tready`` if it must.
+
+The wrappers tie the macro's ``ce_in`` to ``enable & ~test_mode``, so the memories are off and keep their
+contents during test. Read data appears the cycle after an enabled read and is used in that cycle only. The
+kit's 256x34 model ORs a write into the old data, and its 64x28 is an empty stub, so the simulations use our own
+models (``sim/``). In them a write stores its data, every enabled access returns the old word, and the output
+holds while the macro is disabled.
+
+The macros' Liberty views are typical only, so timing through them carries a 10% derate at every corner, and
+every figure that rests on them is an estimate. For example, the 256x34 gives read data 218 ps after the clock,
+240 ps with the derate, which leaves about 1,176 - 240 - 35 = 901 ps for the slot mux, the XOR and the setup of
+the correction register. The macro inputs need 50 ps of hold, which the hold buffers at the channel mouths
+provide (section Floorplan).
+
+Key-equation schedule
+---------------------
+
+The key-equation unit shares 16 GF(2^14) multipliers among its phases. During the iterations they work as eight
+pairs on two rings of 80 entries. One ring holds the 47 Delta coefficients that are still needed and the 33
+coefficients of Lambda, the other Theta and B in the same places. A ring turns by eight entries a cycle, so one
+pass over it takes 10 cycles. In the Horner phases the 16 multipliers work on 16 syndromes at a time, so one
+Horner step over the 48 syndromes takes 3 cycles. Every phase has a fixed length, read from the unit's state
+machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Phase
+     - Work
+     - Cycles
+   * - Load
+     - ``ke_load``, the input bank and Gamma are captured
+     - 1
+   * - Clear
+     - One ring pass clearing the Delta half and the Lambda entries above Gamma_16
+     - 10
+   * - Modify
+     - T = S Gamma mod x^48 by Horner over Gamma_16 to Gamma_0
+     - 17 x 3 = 51
+   * - Seed
+     - One pass copying T to Theta and Gamma to B, taking the first discrepancy
+     - 10
+   * - Iterate
+     - 48 passes for r = 0 to 47, of which the first f only shift Delta and Theta
+     - 48 x 10 = 480
+   * - Prepare
+     - Psi_32 to the broadcast register
+     - 1
+   * - Evaluate
+     - Omega = S Psi mod x^48 by Horner over Psi_32 to Psi_0, deg(Psi) found on the way
+     - 33 x 3 = 99
+   * - Derivative
+     - Psi'(y) at all 16 erasure points by Horner over Psi_31 to Psi_1
+     - 31
+   * - Swap
+     - The derivatives move aside, Omega starts out of the chain
+     - 2
+   * - Value
+     - Omega(y) at all 16 erasure points by Horner over Omega_47 to Omega_0
+     - 48
+   * - Scale
+     - One pass multiplying Psi_k by alpha^(-k (8527 + P)) for the first Chien group
+     - 10
+   * - Done
+     - The checks and Psi go into the hand-off register
+     - 1
+   * - Total
+     - ``handoff_valid`` rises this many cycles after the ``ke_load`` cycle
+     - 744
+
+The phases add up to 1 + 10 + 51 + 10 + 480 + 1 + 99 + 31 + 2 + 48 + 10 + 1 = 744, which is ``KE_CYCLES`` in
+``bchd_pkg``. The Chien stage takes the hand-off in the cycle ``handoff_valid`` rises and searches its first
+group in the next (``CHIEN_START_CYCLES`` = 1). So D = ``KE_CYCLES`` + ``CHIEN_START_CYCLES`` = 744 + 1 = 745
+cycles, which is 321 cycles inside the 1,066 of a codeword. ``CONFIG`` reports this value.
+
+The schedule does not depend on f or e. The first f passes of the iteration phase only shift Delta and Theta
+down to T_f, and the Forney phases always work on 16 points, of which those beyond f are ignored. So every f from
+0 to 16 takes the same 744 cycles, and the worst case is the schedule itself. The unit is free again 744 cycles
+after a load, before the next load can come G cycles later, at any LANES (G is 853 at LANES = 10). D does not
+change with LANES either, since only the scale constants do.
+
+LANES
+-----
+
+LANES is the top's sizing parameter, 8 by default and 8 to 10 accepted. The syndrome bank and the Chien search
+grow with it, and a codeword takes G = ceil(8,528 / LANES) cycles in each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - LANES
+     - G (groups and cycles a codeword)
+     - P (padding bits)
+   * - 8
+     - 1,066
+     - 0
+   * - 9
+     - 948
+     - 948 x 9 - 8,528 = 4
+   * - 10
+     - 853
+     - 853 x 10 - 8,528 = 2
+
+Group g holds virtual bits LANES g to LANES g + LANES - 1, where virtual bit v is stream bit v - P and the first
+P virtual bits are zeros. The padding goes at the front of the codeword, never at the back. Leading zeros are
+coefficients of powers above x^8527, so they leave r(x) and every syndrome unchanged, while a trailing zero would
+multiply r(x) by x and shift every syndrome. For example, at LANES = 9 group 0 holds four zeros and stream bits
+0 to 4, and group 947 ends with stream bit 8,527.
+
+The Chien search still tests the padded lanes, at positions 8,528 to 8,527 + P, but leaves them out of the root
+count and the mask. A root at a position that does not exist must fail the root check, or a failed decode would
+look corrected.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - func
+     - shift
+   * - ``clk``
+     - 1,176 ps (850 MHz)
+     - 10,000 ps (100 MHz)
+   * - ``s_axil_aclk``
+     - 2,352 ps (425 MHz), ``clk`` divided by two
+     - 10,000 ps (100 MHz)
+
+The controller derives ``s_axil_aclk`` from ``clk`` by division, with the rising edges aligned at the block's
+pins. The two clocks are therefore synchronous, there is no asynchronous crossing, and every path between them is
+timed. The register clock's tree is built to the core tree's insertion delay. A path from one clock to the other
+gets one core period for setup, because the closest pair of launch and capture edges is one core cycle apart, and
+it is checked for hold at the aligned edges.
+
+Only a few signals cross:
+
+* ``codeword_done`` goes from the correction stage to the registers. It is a one-cycle core pulse, at most one
+  every 256 cycles, because a codeword has 256 output beats. A core pulse can fall between two register-clock
+  edges, so ``bchd_regs`` stretches it to two core cycles. Two consecutive core cycles always contain exactly one
+  register edge, so each codeword is counted exactly once.
+* ``codeword_status`` goes with it and is held stable until the next ``codeword_done``.
+* ``slots_used`` is read as a level by the ``STATUS`` register.
+* ``CTRL.ERASURE_EN`` goes from the registers to landing as a level. Landing registers it every core cycle and
+  samples it at the first beat of each codeword.
+
+The clock pins reach the block on separate branches of the controller's tree, so there is skew between them,
+and a hold check at the aligned edges can fail by that much. We budget at most 20 ps of skew between the ``clk``
+and ``s_axil_aclk`` pins at every corner. The functional and shift constraints add it to the setup and hold
+uncertainty of the paths between the two clocks only (35 + 20 = 55 ps for setup, 8 + 20 = 28 ps for hold), and
+the block is signed off with it. Paths inside one clock are not charged, because both ends see the same pin.
+The block's timing model cannot show these internal paths to the controller, so the integration notes state
+the 20 ps limit as a requirement on the controller, which must check it in its own timing.
+
+Resets
+------
+
+Both resets are synchronous and active low, ``rst_n`` on ``clk`` and ``s_axil_aresetn`` on ``s_axil_aclk``, so
+the clocks must run while a reset is asserted. Control flops have a reset, and datapath flops that need none go
+without, to save area. Each reset works alone, and no port accepts a transfer while the logic behind it is in
+reset. A core reset drops every codeword in flight and frees every slot, while the registers keep their values.
+A register reset returns the registers to their defaults and leaves the codewords in flight undisturbed, and
+events during it are not counted. The Luoyang-BCHD interface, section Clocks and resets, gives what is seen at
+the ports.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 850 MHz, ``s_axil_aclk`` at 425 MHz
+   * - shift
+     - 1
+     - 1
+     - Both at 100 MHz
+
+There are eight scan chains, and a chain holds flops of one clock only. Chain 7 holds the ``s_axil_aclk`` flops,
+and chains 0 to 6 share the ``clk`` flops in about equal lengths. Synthesis maps the registers to the kit's DFFHQN
+flops. After the floorplan each is swapped for its SDFH twin, and after a first placement the chains are stitched
+by location. SDFHx1 has only a QN output, so every flop inverts the data that passes along its chain, and the scan
+shift simulation expects that inversion. The RTL leaves ``scan_out`` at 0 and ``scan_in`` unread, because the
+chains are stitched after synthesis.
+
+The RTL gates the clocks of four wide banks that hold their value most of the time or during stalls: the key
+equation's input bank and hand-off register and the Chien search's context and coefficient banks. Every gate is a
+``bchd_clock_gate`` with ``scan_en`` on its test enable, so in shift every gated flop gets its clock. ``test_mode``
+holds the SRAM enables low, so the macros stay off while the chains shift.
+
+Port budgets
+------------
+
+Each port's external delay is the specification's budget, counted from the mean clock arrival at the block's
+registers, so the clock tree's insertion delay does not consume it. What is left inside the block is the period
+less the external delay and the setup uncertainty of 35 ps. Hold is checked with zero external delay and 8 ps of
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 30
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tlast`` (in), ``s_axis_tready`` (out)
+     - ``clk``
+     - 470 ps
+     - 1,176 - 470 - 35 = 671 ps
+   * - ``m_axis_*`` (out), ``m_axis_tready`` (in)
+     - ``clk``
+     - 645 ps
+     - 1,176 - 645 - 35 = 496 ps
+   * - ``s_axil_*``, ``irq``
+     - ``s_axil_aclk``
+     - 1,060 ps
+     - 2,352 - 1,060 - 35 = 1,257 ps
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]`` in func
+     - ``clk``
+     - 40%, 470 ps
+     - 1,176 - 470 - 35 = 671 ps
+   * - ``s_axil_aresetn``, ``scan_in[7]``, ``scan_out[7]`` in func
+     - ``s_axil_aclk``
+     - 40%, 941 ps
+     - 2,352 - 941 - 35 = 1,376 ps
+   * - Every port in shift
+     - both
+     - 30%, 3,000 ps
+     - 10,000 - 3,000 - 35 = 6,965 ps
+
+To fit these budgets, ``s_axis_tready`` and every ``m_axis_*`` output come straight from a flop, and
+``m_axis_tready`` and the ``s_axis_*`` inputs feed only a shallow level of logic before a flop.
+Every port is driven by BUFx4_ASAP7_75t_R and loaded with 10 fF. Setup is signed off at SS (0.63 V, 100 C) and
+hold at SS and FF.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis. The utilization at the floorplan, cell area with scan plus macro
+area over core area, is 56%, and the core is 1.5 times as wide as it is tall:
+
+::
+
+   core area   A = (cell area with scan + macro area) / 0.56
+   core height h = sqrt(A / 1.5), rounded to whole rows of 0.27 um
+   core width  w = 1.5 h, rounded to whole sites of 0.054 um
+
+The macro area is 8 x 8.93 x 42.0 + 14.63 x 6.0 = 3,000.5 + 87.8 = 3,088 um2. Our estimate of 7,000 um2 of
+cells gives A = 10,088 / 0.56 = 18,015 um2, so h = 110 um and w = 164 um. A margin of four rows (1.08 um)
+around the core holds the pins. The first synthesis (run 1 of the run table) gave 7,485 um2 of cells with scan, so
+A = (7,485 + 3,088) / 0.56 = 18,880 um2. The floorplan rounds this to a core of 168.48 x 112.32 um
+(18,923 um2, 55.9% utilization) in a die of 170.64 x 114.48 um (19,535 um2).
+
+.. code-block:: text
+
+                       north: registers, irq, clocks, resets
+        +------------------------------------------------------------+
+        | erasure locator   |  syndrome bank   |   Chien search       |
+   west | key equation      |  registers       |   (LANES lanes)      | east
+    in  |                   |                  |                      | out
+        | landing  [64x28]  | [ 8 x 256x34 slot bank, south edge ]    | correction,
+        +------------------------------------------------------------+ output
+
+The regions follow the data flow. The west column holds the landing unit by the input pins, the 64x28 erasure list,
+and the erasure locator and key equation that read it (17,000 cells for those two, plus landing). The syndrome bank
+and the registers take the middle, above the slot bank. The Chien search, the largest and most congested unit,
+takes the east next to the correction stage, so that its 32 coefficients fan out to the lanes over a short
+distance. Each region is sized from its unit's cell count, so that every region has about the same density. Outside
+the bank with its channels (87.44 x 42 = 3,672 um2) and the 64x28 (88 um2), the estimate puts 7,000 um2 of cells on
+18,015 - 3,672 - 88 = 14,255 um2, a density of about 49%. The Chien search, at 17,000 of the 48,000 cells,
+therefore gets about 35% of that area, near 5,000 um2. Putting the locator and key equation in the middle as well
+would pack it to about 77% while the west stood near 20%.
+
+The slot bank is a row along the south core edge, centred under the syndrome bank and the correction stage that
+read it. The 256x34 macro is 8.93 um wide and 42.0 um tall, with its pins on the west edge on M4. The eight macros
+stand as four pairs, each a mirrored macro (MY, also written FN) and an unmirrored one (R0, N) whose pin edges
+face a common channel of 4 um. The pairs stand back to back, so the bank is 4 x (2 x 8.93 + 4) = 87.44 um wide
+and 42 um tall. Routing leaves each channel upward over the macros on M5 to M7. The 64x28 (14.63 x 6.0 um) sits in
+the south-west corner, mirrored so that its pins face east into the landing logic.
+
+Every gap narrower than 14 um beside a macro, to another macro or to the core edge, gets a placement blockage,
+because rows there get no tap cells and cells there would block the macro pins. The 4 um channels are such gaps.
+The mouth of each channel, 6 um deep above the bank, has a soft blockage, which keeps logic out in global
+placement but lets repair place the hold buffers that the SRAM inputs need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - West
+     - ``s_axis_*``, ``scan_in[7:0]``, ``scan_en``, ``test_mode`` (M4)
+   * - East
+     - ``m_axis_*``, ``scan_out[7:0]`` (M4)
+   * - North
+     - ``s_axil_*``, ``irq``, ``rst_n``, ``s_axil_aresetn`` (M5), with ``clk`` at the middle of the edge and
+       ``s_axil_aclk`` within 8 um of it
+   * - South
+     - none (slot bank)
+
+Signals use M1 to M7. The power grid has M1 and M2 rails, M8 and M9 straps over the whole core, and via stacks
+between them, with the block's supply pins on M9. The macros' M4 supply stripes run horizontally like M8, so only
+the M9 straps cross them. The M9 pitch over the bank must stay below the macro width of 8.93 um, so that every
+macro gets via stacks. We use straps 1.2 um wide, alternating VDD and VSS every 3.0 um, so each supply repeats at
+a 6.0 um pitch. Any 8.93 um span then holds a whole strap of each supply, because 6.0 + 1.2 = 7.2 um < 8.93 um,
+with about half a micron to spare at each macro edge.
+
+Technology set-up
+-----------------
+
+The technology set-up is generated at build time from the installed kit's Liberty and LEF views
+(``flow/technology/make_setup.py``) and only removes or tightens:
+
+* The don't-use list is the kit's own marks plus ours: plain flops without a scan twin, falling-edge flops and
+  scan flops, the flop with asynchronous set and reset, and latches. Each entry has its reason in the script.
+* Only the LVT and RVT flavours are loaded, so SLVT stays at 0% of instances, inside the specification's limit of
+  25%.
+* The layer RC is computed from the kit's extraction rules, for a wire between the layers below and above it
+  with a neighbour at minimum spacing on a fixed share of its sides. That share is the value the correlation
+  against extraction adjusts.
+* The routing tracks are the kit's, for M1 to M9.
+
+The set-up does not start from the stock flow's platform settings. Those bar every scan flop and clock gate
+(SDF* and ICG*), because the stock flow inserts neither. Inherited by a set-up that may only tighten, that list
+would leave synthesis and scan insertion no scan flop and no clock gate. Scan uses the kit's SDFH flops and the
+clock gates its ICG cells.
+
+Two correlation targets hold the set-up to the sign-off tools. The estimated capacitance must be within 10% of
+OpenRCX for 90% of the nets over 20 um, with every layer's mean within 5%. Among the 1,000 worst endpoints, none
+that meets its stage margin at placement, clock tree or global route may fail at sign-off, and the median excess
+must stay under 30 ps.
+
+Power and IR drop
+-----------------
+
+Static IR drop must be at most 2% of each rail. The analysis takes 1.5 mW for each 256x34 and 0.5 mW for the
+64x28 (12.5 mW for the nine macros) and the cells' power from the workload run's activity. The limit covers the
+block's own grid from its M9 supply pins, and the drop in the controller's grid up to those pins comes on top of
+it.
+
+Verification
+------------
+
+The reference model (``model/bchd_model.py``) computes the decoding algorithm above bit for bit, status included.
+It checks itself against the true error pattern of every case it makes, including the g(x) / m47(x) pattern and a
+root on a padded position, and it writes the vectors for the testbenches.
+
+The unit testbenches in ``tests/unit/`` cover landing with the slot buffer, the syndrome bank, the key equation,
+the Chien search with correction, and the registers, each from vectors of the model. The key-equation
+testbench also places the Chien stage's take around the cycle in which the next result finds the hand-off
+register full.
+
+The top-level testbench (``tb/bchd_tb.sv``) is self-checking and written from this specification and the
+Luoyang-BCHD interface by someone other than the RTL's author. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - workload
+     - Sustained random traffic with input always offered and output always ready. Every interval between last
+       beats is exactly G cycles, and the run prints ``FIGURE codeword_cycles`` (the mean), which must not
+       exceed 1,066. It also gives the activity for power.
+   * - review
+     - The review's (e, f) cases, sustained
+   * - sweep
+     - f = 0 to 16, each with e at its largest, sustained
+   * - uncorrectable
+     - Patterns beyond the code's reach, the g(x) / m47(x) pattern among them
+   * - flags
+     - Erasure flags up to and beyond 16, then the same kind of stream with ``CTRL.ERASURE_EN`` at 0
+   * - framing
+     - Early and missing ``s_axis_tlast``, and a one-beat frame, among good codewords
+   * - backpressure
+     - Output stopped until all eight slots are full and ``s_axis_tready`` is low, then random ready and gaps
+   * - core_reset
+     - ``rst_n`` in mid-traffic, and a beat offered in the first cycle after it
+   * - register_reset
+     - ``s_axil_aresetn`` in mid-traffic, and accesses offered in the first cycle after it
+   * - registers
+     - Register map, byte strobes, ``IRQ_STATUS`` and ``irq``, counters
+   * - collisions
+     - The requests that meet, as the Luoyang-BCHD interface lists them
+
+Sign-off runs the testbench on the RTL and the netlists, with coverage and mutants, the equivalence check,
+clock-domain crossings, setup and hold in both modes at SS and FF with extracted parasitics and 5% OCV, port
+budgets and skew at the port registers, slew, capacitance and fanout, placement, routing, antennas, the power
+grid and static IR drop, DRC and LVS. Short scripts of our own cover the rest: a scan shift simulation through
+every chain, a short four-state simulation in which no control output is unknown after reset, and each target
+that the sign-off command does not measure (the codeword figure and the two correlations). CI runs the quick
+sign-off checks and the testbench, the flow through global placement with an equivalence check of its netlist,
+and a script that holds the placed design to this floorplan and scan plan (utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers).
+
+The sign-off limits use the level ``bchd``, the clocks ``clk`` and ``s_axil_aclk``, the modes ``func`` and
+``shift``, and the port prefixes above.
