@@ -1,0 +1,25 @@
+// Erasure-list SRAM wrapper, disabled in test mode
+module bchd_sram_64x28 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [27:0] write_data,
+  output logic [27:0] read_data
+);
+
+  logic macro_enable;
+
+  assign macro_enable = enable & ~test_mode;
+
+  fakeram7_64x28 u_macro (
+    .rd_out (read_data),
+    .addr_in(address),
+    .we_in  (write),
+    .wd_in  (write_data),
+    .clk    (clk),
+    .ce_in  (macro_enable)
+  );
+
+endmodule
