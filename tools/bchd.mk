@@ -1,0 +1,58 @@
+# Tool commands of the bchd flow, included by the top Makefile
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+
+# Synthesis: $(call synthesize,set-up,constraints,result folder,RTL files)
+define synthesize
+mkdir -p $(3)
+$(SYNTHESIS) tools/synthesis.tcl $(1) $(2) /opt/signoff $(3) $(4) > $(3)/synthesis.log 2>&1 \
+  || { tail -20 $(3)/synthesis.log; exit 1; }
+grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(3)/synthesis.log || true
+endef
+
+# Layout stage: $(call layout,script,log,variables)
+define layout
+env $(3) $(LAYOUT) -exit $(1) > $(2) 2>&1 || { grep -v "^read \|ODB-0227" $(2) | tail -30; exit 1; }
+endef
+
+# Equivalence of the placed netlist with the RTL. The checker refuses paths through links and inputs in its own
+# folder, so it runs in the real folder with its inputs one level down. The scan outputs come off both sides,
+# and the job holds scan_en and test_mode at 0. Both resets are named, or the netlist's registers without a
+# reset may start in a state that the RTL cannot reach.
+EQUIV_DIR = $(realpath build)/equiv
+EQUIV_WALL_S := 3600
+
+define equivalence
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+$(SYNTHESIS) ref --top bchd $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v \
+  --findings $(EQUIV_DIR)/in/findings.txt $(1) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+python3 tools/remove_scan_outputs.py $(2) > $(EQUIV_DIR)/in/net.v
+cp -r $(realpath $(3)) $(EQUIV_DIR)/in/stages
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: 'bchd'"; \
+  echo "verilog_design2_top: 'bchd'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 's_axil_aclk']"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "reset: {rst_n: 0, s_axil_aresetn: 0}"; \
+  echo "reset_cycles: 8"; \
+  echo "control_rule: off"; \
+  echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: 8"; \
+  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'equivalence.log'"; } > $(EQUIV_DIR)/job.yaml
+cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQUIV_DIR)/run.log; \
+  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
+
+space := $(empty) $(empty)
+comma := ,
