@@ -1,4 +1,4 @@
-include = "signoff/bchd.limits.toml"
+include = ["signoff/bchd.limits.toml", "signoff/bchd.flow.toml"]
 design = "design.json"
 
 [[macro]]

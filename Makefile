@@ -1,0 +1,169 @@
+# bchd implementation flow
+
+include tools/bchd.mk
+include tools/owncheck.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+SETUP_DIR := build/flow/setup
+SYNTH_DIR := build/synth
+LAYOUT_DIR := build/layout
+STAMPS := build/flow/stamps
+
+RTL := rtl/bchd_pkg.sv $(filter-out rtl/bchd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/bchd_func.sdc
+SHIFT_SDC := constraints/bchd_shift.sdc
+SETUP := $(SETUP_DIR)/setup.tcl
+NETLIST := $(SYNTH_DIR)/bchd.v
+SETTINGS := flow/settings.tcl
+CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+PLACED := $(LAYOUT_DIR)/4_place
+
+.PHONY: setup synth floorplan scan power-grid place check-flow check-layout picture equivalence ci-flow FORCE
+
+# $(call content,stamp,files): a checksum file that is rewritten only when the sums of the files differ. Each
+# stage waits on one, so it runs again when the content of its inputs changes, not their dates.
+define content
+$(STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+layout_variables = SETUP_TCL=$(abspath $(SETUP)) SDC=$(abspath $(FUNC_SDC))
+
+# Technology set-up
+$(eval $(call content,setup,flow/technology/make_setup.py))
+$(SETUP): $(STAMPS)/setup.sum
+	python3 flow/technology/make_setup.py --platform $(FLOW_HOME)/platforms/asap7 --out $(SETUP_DIR)
+setup: $(SETUP)
+
+# Synthesis
+$(eval $(call content,synth,$(RTL) $(FUNC_SDC) $(SETUP) tools/synthesis.tcl tools/bchd.mk))
+$(NETLIST): $(STAMPS)/synth.sum
+	$(call synthesize,$(SETUP),$(FUNC_SDC),$(SYNTH_DIR),$(RTL))
+	python3 flow/unit_counts.py $@ --setup $(SETUP_DIR)/setup.json --json $(SYNTH_DIR)/units.json \
+	  | tee $(SYNTH_DIR)/units.txt
+synth: $(NETLIST)
+
+# Floorplan
+$(eval $(call content,floorplan,$(NETLIST) $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/floorplan.tcl))
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(LAYOUT_DIR)
+	$(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log,$(layout_variables) \
+	  NETLIST=$(abspath $(NETLIST)) OUT=$(abspath $(LAYOUT_DIR)/1_floorplan))
+	@grep "^floorplan:" $(LAYOUT_DIR)/1_floorplan.log
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+
+# Scan flops
+$(eval $(call content,scan,$(LAYOUT_DIR)/1_floorplan.odb $(SETUP) $(SETTINGS) flow/scan_swap.tcl))
+$(LAYOUT_DIR)/2_scan.odb: $(STAMPS)/scan.sum
+	$(call layout,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_scan.log,$(layout_variables) \
+	  IN=$(abspath $(LAYOUT_DIR)/1_floorplan) OUT=$(abspath $(LAYOUT_DIR)/2_scan))
+	@grep "^scan:" $(LAYOUT_DIR)/2_scan.log
+scan: $(LAYOUT_DIR)/2_scan.odb
+
+# Power grid
+$(eval $(call content,power_grid,$(LAYOUT_DIR)/2_scan.odb $(SETUP) $(SETTINGS) flow/power_grid.tcl))
+$(LAYOUT_DIR)/3_power_grid.odb: $(STAMPS)/power_grid.sum
+	$(call layout,flow/power_grid.tcl,$(LAYOUT_DIR)/3_power_grid.log,$(layout_variables) \
+	  IN=$(abspath $(LAYOUT_DIR)/2_scan) OUT=$(abspath $(LAYOUT_DIR)/3_power_grid))
+power-grid: $(LAYOUT_DIR)/3_power_grid.odb
+
+# Placement, scan chains and placed timing
+$(eval $(call content,place,$(LAYOUT_DIR)/3_power_grid.odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl))
+$(PLACED).odb: $(STAMPS)/place.sum
+	$(call layout,flow/place.tcl,$(LAYOUT_DIR)/4_place.log,$(layout_variables) \
+	  IN=$(abspath $(LAYOUT_DIR)/3_power_grid) OUT=$(abspath $(PLACED)) CHAINS=$(abspath $(CHAINS)))
+	@grep "^scan:\|^wns\|^tns" $(LAYOUT_DIR)/4_place.log
+	python3 flow/unit_counts.py $(PLACED).v --setup $(SETUP_DIR)/setup.json | tee $(PLACED)_cells.txt
+	@cat $(PLACED)_units.rpt
+place: $(PLACED).odb
+
+# Constraints in both modes, macros and supplies on the placed layout
+$(eval $(call content,check_flow,$(PLACED).odb $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/check_flow.tcl))
+$(LAYOUT_DIR)/check_flow.txt: $(STAMPS)/check_flow.sum
+	rm -f $@
+	$(call layout,flow/check_flow.tcl,$(LAYOUT_DIR)/check_func.log,SETUP_TCL=$(abspath $(SETUP)) \
+	  IN=$(abspath $(PLACED)) SDC=$(abspath $(FUNC_SDC)) RESULT=$(abspath $(LAYOUT_DIR)/check_func.txt))
+	$(call layout,flow/check_flow.tcl,$(LAYOUT_DIR)/check_shift.log,SETUP_TCL=$(abspath $(SETUP)) \
+	  IN=$(abspath $(PLACED)) SDC=$(abspath $(SHIFT_SDC)) RESULT=$(abspath $(LAYOUT_DIR)/check_shift.txt))
+	@grep -h "^check:" $(LAYOUT_DIR)/check_func.log $(LAYOUT_DIR)/check_shift.log | tee $@
+check-flow: $(LAYOUT_DIR)/check_flow.txt
+
+# Floorplan and scan targets on the placed DEF
+check-layout: $(PLACED).odb
+	python3 scripts/check_layout.py --def $(PLACED).def --scan-def $(LAYOUT_DIR)/2_scan.def \
+	  --setup $(SETUP_DIR)/setup.json --settings $(SETTINGS) --chains $(CHAINS)
+
+# Picture of the placed layout
+$(eval $(call content,picture,$(PLACED).odb $(PLACED).def $(SETUP) flow/picture.tcl))
+$(PLACED).png: $(STAMPS)/picture.sum
+	SETUP_TCL=$(abspath $(SETUP)) DEF=$(abspath $(PLACED).def) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+picture: $(PLACED).png
+
+# Equivalence of the placed netlist, with scan, against the RTL
+$(eval $(call content,equivalence,$(PLACED).odb $(PLACED).v $(RTL) tools/bchd.mk tools/remove_scan_outputs.py))
+build/equiv/result.txt: $(STAMPS)/equivalence.sum
+	rm -f $@
+	$(call equivalence,$(RTL),$(PLACED).v,$(SYNTH_DIR)/stages,$(shell sed -n 's/^set slow_libs {\(.*\)}/\1/p' $(SETUP)) $(shell sed -n 's/^set macro_libs {\(.*\)}/\1/p' $(SETUP)))
+	echo "equivalent" > $@
+equivalence: build/equiv/result.txt
+
+# Continuous integration: synthesis through placement, its checks and the equivalence proof
+ci-flow: check-flow check-layout equivalence picture
+
+# Own checks: scan shift, unknowns after reset, layout targets
+OWNCHECK := build/owncheck
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
+MEMORY_MODELS := sim/fakeram7_256x34.sv sim/fakeram7_64x28.sv
+CHECK_NETLIST ?= $(PLACED).v
+CHECK_CHAINS ?= $(CHAINS)
+CHECK_DEF ?= $(PLACED).def
+# --routed once CHECK_DEF is the routed layout, so that a DEF without wires fails
+CHECK_ROUTED ?=
+
+.PHONY: scan-shift reset-x reset-x-rtl reset-x-netlist check-targets own-checks
+
+scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	python3 scripts/scan_shift.py bench --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --cell-models $(CELL_MODELS) --memories $(MEMORY_MODELS) --seed $(SIMULATION_SEED) --out $(OWNCHECK)/scan_shift
+	$(call simulate,$(OWNCHECK)/scan_shift,scan_shift_tb,$(NETLIST_OPTIONS))
+	python3 scripts/scan_shift.py verdict --out $(OWNCHECK)/scan_shift
+
+reset-x-rtl: $(RTL) tests/reset_x_tb.sv
+	python3 scripts/reset_x.py files --rtl $(RTL) --cell-models $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  --memories $(MEMORY_MODELS) --out $(OWNCHECK)/reset_x_rtl
+	$(call simulate,$(OWNCHECK)/reset_x_rtl,reset_x_tb)
+	python3 scripts/reset_x.py verdict --out $(OWNCHECK)/reset_x_rtl
+
+reset-x-netlist: $(CHECK_NETLIST) tests/reset_x_tb.sv
+	python3 scripts/reset_x.py files --netlist $(CHECK_NETLIST) --cell-models $(CELL_MODELS) \
+	  --memories $(MEMORY_MODELS) --out $(OWNCHECK)/reset_x_netlist
+	$(call simulate,$(OWNCHECK)/reset_x_netlist,reset_x_tb,$(NETLIST_OPTIONS))
+	python3 scripts/reset_x.py verdict --out $(OWNCHECK)/reset_x_netlist
+
+reset-x: reset-x-rtl reset-x-netlist
+
+check-targets: $(CHECK_DEF)
+	python3 scripts/check_targets.py --def $(CHECK_DEF) --setup $(SETUP_DIR)/setup.json $(CHECK_ROUTED)
+
+own-checks: scan-shift reset-x check-targets
+
+# Sign-off groups that need only the sources, and the early check of the placed layout
+SIGNOFF_CONFIG := signoff/bchd.toml
+
+.PHONY: model-test signoff-sources signoff-early test
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+signoff-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/sources
+
+signoff-early: $(PLACED).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
+
+# The test command of continuous integration
+test: model-test signoff-sources ci-flow signoff-early own-checks

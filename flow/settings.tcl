@@ -1,0 +1,37 @@
+# Layout settings for bchd, read by the stage scripts and the layout check
+
+# Floorplan
+set core_utilization 0.56
+set core_aspect 1.5
+set channel_width 4.0
+set narrow_gap 14.0
+set mouth_depth 6.0
+set tap_distance 25
+
+# Unit regions, west to east
+set west_units {u_ingest u_erasure_locator u_key_equation}
+set middle_units {u_syndrome u_regs}
+set east_units {u_chien}
+set region_density 0.62
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set m9_width 1.2
+set m9_pitch 6.0
+set m8_width 0.3
+set m8_pitch_rows 26
+set supply_pin_layer M9
+
+# Routing
+set signal_layers {M1 M7}
+set supply_layers {M8 M9}
+
+# Scan
+set scan_chains 8
+set register_chain 7
+
+# Placement
+set place_density 0.62

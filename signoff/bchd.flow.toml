@@ -1,0 +1,23 @@
+# What the sign-off configuration of bchd takes from the implementation flow
+
+# The controller divides s_axil_aclk from clk, with rising edges aligned at the block's pins, so the two
+# clocks keep a fixed phase and their paths are timed.
+related_clocks = [["clk", "s_axil_aclk"]]
+
+[files]
+synth = "build/synth/bchd.v"
+def = "build/layout/4_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bchd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bchd_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched into eight chains after the first global placement"
