@@ -17,8 +17,9 @@ NETLIST := $(SYNTH_DIR)/bchd.v
 SETTINGS := flow/settings.tcl
 CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 PLACED := $(LAYOUT_DIR)/4_place
+CTS := $(LAYOUT_DIR)/5_cts
 
-.PHONY: setup synth floorplan scan power-grid place check-flow check-layout picture equivalence ci-flow FORCE
+.PHONY: setup synth floorplan scan power-grid place cts check-flow check-layout picture equivalence ci-flow FORCE
 
 # $(call content,stamp,files): a checksum file that is rewritten only when the sums of the files differ. Each
 # stage waits on one, so it runs again when the content of its inputs changes, not their dates.
@@ -70,7 +71,8 @@ $(LAYOUT_DIR)/3_power_grid.odb: $(STAMPS)/power_grid.sum
 power-grid: $(LAYOUT_DIR)/3_power_grid.odb
 
 # Placement, scan chains and placed timing
-$(eval $(call content,place,$(LAYOUT_DIR)/3_power_grid.odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call content,place,$(LAYOUT_DIR)/3_power_grid.odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl \
+  flow/reports.tcl))
 $(PLACED).odb: $(STAMPS)/place.sum
 	$(call layout,flow/place.tcl,$(LAYOUT_DIR)/4_place.log,$(layout_variables) \
 	  IN=$(abspath $(LAYOUT_DIR)/3_power_grid) OUT=$(abspath $(PLACED)) CHAINS=$(abspath $(CHAINS)))
@@ -78,6 +80,14 @@ $(PLACED).odb: $(STAMPS)/place.sum
 	python3 flow/unit_counts.py $(PLACED).v --setup $(SETUP_DIR)/setup.json | tee $(PLACED)_cells.txt
 	@cat $(PLACED)_units.rpt
 place: $(PLACED).odb
+
+# Clock trees and repair behind them
+$(eval $(call content,cts,$(PLACED).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/cts.tcl flow/reports.tcl))
+$(CTS).odb: $(STAMPS)/cts.sum
+	$(call layout,flow/cts.tcl,$(LAYOUT_DIR)/5_cts.log,$(layout_variables) \
+	  IN=$(abspath $(PLACED)) OUT=$(abspath $(CTS)))
+	@grep "^cts:\|^latency:\|^timing:\|^endpoints:" $(LAYOUT_DIR)/5_cts.log
+cts: $(CTS).odb
 
 # Constraints in both modes, macros and supplies on the placed layout
 $(eval $(call content,check_flow,$(PLACED).odb $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/check_flow.tcl))

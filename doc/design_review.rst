@@ -47,7 +47,8 @@ testbench run or check that shows the fix, and says "not run yet" where that run
        middle column over the slot bank, near 77% local density, with the west column near 20%.
      - The erasure locator and key equation move to the west column beside the 64x28 they read. Each region is
        sized from its unit's cell count.
-     - Placement density map and placed timing by unit of the first placed run (run 1 of the run table).
+     - Placement density map and placed timing by unit of the first placement of the committed RTL (run 2 of
+       the run table).
        Global-route congestion map (not run yet).
    * - R4
      - medium
@@ -55,7 +56,7 @@ testbench run or check that shows the fix, and says "not run yet" where that run
        starting list, they leave synthesis and scan insertion no scan flop and no clock gate.
      - The set-up starts from the kit's Liberty and LEF views, and the stock list, written for a flow with
        neither scan nor clock gating, is not inherited. The specification gives the reason.
-     - First synthesis and scan run (run 1 of the run table), whose netlist holds ICG and SDFH cells, and the
+     - The synthesis and scan of run 2 in the run table, whose netlist holds ICG and SDFH cells, and the
        CI layout check of the chains and scan flops.
    * - R5
      - low

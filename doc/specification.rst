@@ -230,55 +230,55 @@ Units
      - ``bchd_ingest``
      - Input stream, 32-to-34 packing, flag count, erasure positions, framing checks
      - part of 9,000
-     - 3,160
+     - 3,199
    * - Slot buffer
      - ``bchd_slot_buffer``
      - Eight slot SRAMs, their port muxes, slot pointers and counts
      - part of 9,000
-     - 372
+     - 377
    * - Syndrome bank
      - ``bchd_syndrome``
      - 34-to-LANES unpacking, 48 syndrome registers
      - 5,000
-     - 5,770
+     - 5,756
    * - Erasure locator
      - ``bchd_erasure_locator``
      - Index-to-locator conversion, Gamma expansion with 16 GF(2^14) multipliers
      - 7,000
-     - 8,550
+     - 8,693
    * - Key equation
      - ``bchd_key_equation``
      - Modified syndromes, erasure-initialized Berlekamp-Massey, evaluator, Forney values, checks
      - 10,000
-     - 19,847
+     - 20,257
    * - Chien search
      - ``bchd_chien``
      - LANES lanes over 32 coefficients, root count, flip mask, status
      - 17,000
-     - 14,089
+     - 14,499
    * - Correction and output
      - ``bchd_correct``
      - Slot read, XOR, 34-to-32 packing, output stream
      - part of 9,000
-     - 1,601
+     - 1,588
    * - Registers
      - ``bchd_regs``
      - AXI4-Lite slave, control, status, counters, interrupt, event crossing
      - part of 9,000
-     - 1,175
+     - 1,182
    * - Total
      - ``bchd``
      -
      - 48,000
-     - 55,596
+     - 56,552
 
 The common modules are counted in the units that use them: ``bchd_gf_mul`` (a variable-by-variable GF(2^14)
 multiplier), ``bchd_clock_gate`` (the kit's ICGx1 cell), the SRAM wrappers ``bchd_sram_256x34`` and
 ``bchd_sram_64x28``, and the package ``bchd_pkg`` with the code constants and field functions. Every SRAM and clock
-gate sits behind a wrapper. The total also holds 1,032 cells at the top level and in the erasure-list wrapper,
+gate sits behind a wrapper. The total also holds 1,001 cells at the top level and in the erasure-list wrapper,
 mostly port buffers and the 64x28 port mux.
 
-The first synthesis at LANES = 8 (run 1 of the run table) came to 55,596 cells, above the plan's 48,000 because
+The synthesis at LANES = 8 in run 2 of the run table came to 56,552 cells, above the plan's 48,000 because
 the key equation holds about 4,200 flops in its input bank, rings and hand-off register, twice the plan's estimate.
 A wider Chien search only moves the count further from 48,000 (about 3,100 more cells in the search and 500 in the
 syndrome bank at LANES = 10, from the unit runs), so LANES stays at 8.
@@ -576,9 +576,9 @@ area over core area, is 56%, and the core is 1.5 times as wide as it is tall:
 
 The macro area is 8 x 8.93 x 42.0 + 14.63 x 6.0 = 3,000.5 + 87.8 = 3,088 um2. Our estimate of 7,000 um2 of
 cells gives A = 10,088 / 0.56 = 18,015 um2, so h = 110 um and w = 164 um. A margin of four rows (1.08 um)
-around the core holds the pins. The first synthesis (run 1 of the run table) gave 7,485 um2 of cells with scan, so
-A = (7,485 + 3,088) / 0.56 = 18,880 um2. The floorplan rounds this to a core of 168.48 x 112.32 um
-(18,923 um2, 55.9% utilization) in a die of 170.64 x 114.48 um (19,535 um2).
+around the core holds the pins. The synthesis of run 2 in the run table gave 7,541 um2 of cells with scan, so
+A = (7,541 + 3,088) / 0.56 = 18,980 um2. The floorplan rounds this to a core of 168.91 x 112.59 um
+(19,018 um2, 55.9% utilization) in a die of 171.07 x 114.75 um (19,630 um2).
 
 .. code-block:: text
 
