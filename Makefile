@@ -18,8 +18,14 @@ SETTINGS := flow/settings.tcl
 CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 PLACED := $(LAYOUT_DIR)/4_place
 CTS := $(LAYOUT_DIR)/5_cts
+GLOBAL_ROUTE := $(LAYOUT_DIR)/6_global_route
+ROUTED := $(LAYOUT_DIR)/7_route
+FINAL := $(ROUTED)
+GDS := $(LAYOUT_DIR)/bchd.gds
+VIEWS_DIR := build/views
 
-.PHONY: setup synth floorplan scan power-grid place cts check-flow check-layout picture equivalence ci-flow FORCE
+.PHONY: setup synth floorplan scan power-grid place cts global-route route gds picture-routed views signoff \
+  check-flow check-layout picture equivalence ci-flow FORCE
 
 # $(call content,stamp,files): a checksum file that is rewritten only when the sums of the files differ. Each
 # stage waits on one, so it runs again when the content of its inputs changes, not their dates.
@@ -88,6 +94,58 @@ $(CTS).odb: $(STAMPS)/cts.sum
 	  IN=$(abspath $(PLACED)) OUT=$(abspath $(CTS)))
 	@grep "^cts:\|^latency:\|^timing:\|^endpoints:" $(LAYOUT_DIR)/5_cts.log
 cts: $(CTS).odb
+
+# Global route and repair on its estimates
+$(eval $(call content,global_route,$(CTS).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/global_route.tcl flow/reports.tcl))
+$(GLOBAL_ROUTE).odb: $(STAMPS)/global_route.sum
+	$(call layout,flow/global_route.tcl,$(GLOBAL_ROUTE).log,$(layout_variables) \
+	  IN=$(abspath $(CTS)) OUT=$(abspath $(GLOBAL_ROUTE)))
+	@grep "GRT-9038\|GRT-9011" $(GLOBAL_ROUTE).log | tail -2
+	@grep "^timing:\|^endpoints:" $(GLOBAL_ROUTE).log
+global-route: $(GLOBAL_ROUTE).odb
+
+# Detailed route, fill and routed timing
+$(eval $(call content,route,$(GLOBAL_ROUTE).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/detail_route.tcl flow/reports.tcl))
+$(ROUTED).odb: $(STAMPS)/route.sum
+	$(call layout,flow/detail_route.tcl,$(ROUTED).log,$(layout_variables) \
+	  IN=$(abspath $(GLOBAL_ROUTE)) OUT=$(abspath $(ROUTED)))
+	@grep "^route:\|^timing:\|^endpoints:" $(ROUTED).log
+route: $(ROUTED).odb
+
+# GDS of the final layout, with the kit's cell layouts and the memories as black boxes
+$(eval $(call content,gds,$(FINAL).def $(SETUP) flow/stream_gds.py))
+$(GDS): $(STAMPS)/gds.sum
+	python3 flow/stream_gds.py --def $(FINAL).def --setup $(SETUP_DIR)/setup.json --top bchd \
+	  --black-box 'fakeram7_.*' --out $@
+gds: $(GDS)
+
+# Picture of the final layout
+$(eval $(call content,picture_routed,$(FINAL).def $(SETUP) flow/picture.tcl))
+$(FINAL).png: $(STAMPS)/picture_routed.sum
+	SETUP_TCL=$(abspath $(SETUP)) DEF=$(abspath $(FINAL).def) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1
+picture-routed: $(FINAL).png
+
+# Hand-off views: GDS, abstract, netlist, timing models and parasitics at each corner, each corner in a
+# session of its own, and the constraints. The models are written from a copy of the functional
+# constraints without the port drivers, which would count into every arc of the model.
+view_variables = SETUP_TCL=$(abspath $(SETUP)) SDC=$(abspath $(VIEWS_DIR)/bchd_model.sdc) IN=$(abspath $(FINAL)) \
+  VIEWS=$(abspath $(VIEWS_DIR))
+$(eval $(call content,views,$(FINAL).odb $(GDS) $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/views.tcl))
+$(VIEWS_DIR)/bchd.lef: $(STAMPS)/views.sum
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/bchd_model.sdc
+	$(call layout,flow/views.tcl,$(VIEWS_DIR)/views_SS.log,$(view_variables) CORNER=SS)
+	$(call layout,flow/views.tcl,$(VIEWS_DIR)/views_TT.log,$(view_variables) CORNER=TT)
+	$(call layout,flow/views.tcl,$(VIEWS_DIR)/views_FF.log,$(view_variables) CORNER=FF)
+	cp $(GDS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+views: $(VIEWS_DIR)/bchd.lef
+
+# Whole sign-off of the final layout, then the own checks on its netlist
+signoff: $(FINAL).odb $(GDS)
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_ROUTED=--routed
+	$(MAKE) stage-margins rc-correlation
 
 # Constraints in both modes, macros and supplies on the placed layout
 $(eval $(call content,check_flow,$(PLACED).odb $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/check_flow.tcl))
@@ -177,3 +235,33 @@ signoff-early: $(PLACED).def
 
 # The test command of continuous integration
 test: model-test signoff-sources ci-flow signoff-early own-checks
+
+# Layer RC against OpenRCX on the routed layout. The estimate is the router's own from its stored guides,
+# and the extraction runs in OpenROAD on the routed DEF, as at sign-off.
+RC_DIR := build/rc_correlation
+$(RC_DIR)/nets.csv: $(ROUTED).odb $(ROUTED).def $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/rc_correlation.tcl
+	@mkdir -p $(RC_DIR)
+	$(call layout,flow/rc_correlation.tcl,$(RC_DIR)/estimate.log,$(layout_variables) STEP=estimate \
+	  IN=$(abspath $(ROUTED)) OUT=$(abspath $(RC_DIR)))
+	env $(layout_variables) STEP=extract IN=$(abspath $(ROUTED)) OUT=$(abspath $(RC_DIR)) \
+	  openroad -no_init -threads 4 -exit flow/rc_correlation.tcl > $(RC_DIR)/extract.log 2>&1 \
+	  || { grep -v "^read " $(RC_DIR)/extract.log | tail -30; exit 1; }
+rc-correlation: $(RC_DIR)/nets.csv
+	python3 scripts/rc_correlation.py $< --setup $(SETUP_DIR)/setup.json
+
+# Stage margins against the sign-off's setup slack at SS, timed in OpenROAD on its own SPEF
+SIGNOFF_SPEF := build/signoff/bchd/parasitics/SS.spef
+MARGIN_DIR := build/stage_margins
+$(MARGIN_DIR)/signoff_endpoints.csv: $(ROUTED).def $(SIGNOFF_SPEF) $(FUNC_SDC) $(SETUP) flow/signoff_endpoints.tcl \
+  flow/reports.tcl
+	@test $(SIGNOFF_SPEF) -nt $(ROUTED).def \
+	  || { echo "stage margins: $(SIGNOFF_SPEF) is older than $(ROUTED).def, sign off the routed layout first"; exit 1; }
+	@mkdir -p $(MARGIN_DIR)
+	env $(layout_variables) IN=$(abspath $(ROUTED)) SPEF=$(abspath $(SIGNOFF_SPEF)) OUT=$(abspath $@) \
+	  openroad -no_init -threads 4 -exit flow/signoff_endpoints.tcl > $(MARGIN_DIR)/signoff_endpoints.log 2>&1 \
+	  || { grep -v "^read " $(MARGIN_DIR)/signoff_endpoints.log | tail -30; exit 1; }
+stage-margins: $(MARGIN_DIR)/signoff_endpoints.csv
+	python3 scripts/stage_margins.py $(PLACED)_endpoints.csv $(CTS)_endpoints.csv $(GLOBAL_ROUTE)_endpoints.csv \
+	  --signoff $<
+
+.PHONY: rc-correlation stage-margins

@@ -604,7 +604,9 @@ The slot bank is a row along the south core edge, centred under the syndrome ban
 read it. The 256x34 macro is 8.93 um wide and 42.0 um tall, with its pins on the west edge on M4. The eight macros
 stand as four pairs, each a mirrored macro (MY, also written FN) and an unmirrored one (R0, N) whose pin edges
 face a common channel of 4 um. The pairs stand back to back, so the bank is 4 x (2 x 8.93 + 4) = 87.44 um wide
-and 42 um tall. Routing leaves each channel upward over the macros on M5 to M7. The 64x28 (14.63 x 6.0 um) sits in
+and 42 um tall. Each macro is then lifted by up to one M4 pitch (48 nm, 24 nm in practice) onto the M4 track grid,
+because its 24 nm pins are otherwise off-track and the router cannot reach them. Routing leaves each channel upward
+over the macros on M5 to M7. The 64x28 (14.63 x 6.0 um) sits in
 the south-west corner, mirrored so that its pins face east into the landing logic.
 
 Every gap narrower than 14 um beside a macro, to another macro or to the core edge, gets a placement blockage,

@@ -92,7 +92,9 @@ puts [format "floorplan: cells with scan %.1f um2, macros %.1f um2, core %.2f x 
   [expr {$total_area - $macro_area}] $macro_area $core_width $core_height \
   [expr {100.0 * $total_area / $core_width / $core_height}]]
 
-# Slot bank along the south edge: four pairs, FN then N, pin edges facing a common channel
+# Slot bank along the south edge: four pairs, FN then N, pin edges facing a common channel. place_macro
+# lifts each macro by up to half an M4 pitch (24 nm here) so that its M4 pins of 24 nm lie on tracks, which
+# the router needs to reach them.
 set slot_master [[lindex $slots 0] getMaster]
 set slot_width [expr {double([$slot_master getWidth]) / $dbu}]
 set slot_height [expr {double([$slot_master getHeight]) / $dbu}]
@@ -105,14 +107,14 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set left [expr {$bank_x0 + $pair * $pair_width}]
   set right [expr {$left + $slot_width + $channel_width}]
   place_macro -macro_name [[lindex $slots [expr {2 * $pair}]] getName] -location [list $left $core_y0] \
-    -orientation MY -exact
+    -orientation MY
   place_macro -macro_name [[lindex $slots [expr {2 * $pair + 1}]] getName] -location [list $right $core_y0] \
-    -orientation R0 -exact
+    -orientation R0
   lappend channels [list [expr {$left + $slot_width}] $right]
 }
 
 # Erasure-list memory in the south-west corner, pins facing east into the landing logic
-place_macro -macro_name [$list_memory getName] -location [list $core_x0 $core_y0] -orientation MY -exact
+place_macro -macro_name [$list_memory getName] -location [list $core_x0 $core_y0] -orientation MY
 
 foreach inst [concat $slots $list_memory] {
   $inst setPlacementStatus FIRM

@@ -1,6 +1,7 @@
 # Placement of bchd: global placement, scan stitching, repair, detailed placement and the placed timing
 source $::env(SETUP_TCL)
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 set_thread_count 8
 
 foreach lib [concat $slow_libs $macro_libs] {
@@ -90,3 +91,5 @@ foreach unit [concat $units top ports] {
   report_checks -path_delay max -to [dict get $endpoints $unit] -group_path_count 3 -digits 1 >> $paths
 }
 close $summary
+
+write_endpoints $::env(OUT)_endpoints.csv place $place_setup_margin

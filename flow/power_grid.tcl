@@ -35,7 +35,9 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -max_
 # in pairs, and a halo would let each one's grid block the straps over its neighbour.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256x34 fakeram7_64x28} \
   -halo {0 0 0 0}
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114
+# Four cuts a row keep the M5 to M8 landing pads of each stack inside M7's largest width of 640 nm. Across
+# the whole 1.2 um strap, eleven cuts gave pads of 1.17 um, which broke that rule over every macro.
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 pdngen
 
 # M8 straps in a second pass. Each one lies over a rail of its own supply and is narrow enough to pass the

@@ -28,6 +28,7 @@ set supply_pin_layer M9
 # Routing
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
+set route_calls 3
 
 # Scan
 set scan_chains 8
@@ -35,3 +36,21 @@ set register_chain 7
 
 # Placement
 set place_density 0.62
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 55
+set clock_balance_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_pair_distance 6.0
+
+# Stage margins, in ps, for repair and the endpoint correlation
+set place_setup_margin 50
+set cts_setup_margin 30
+set route_setup_margin 20
+set hold_margin 12

@@ -22,6 +22,7 @@ PIN_SIDES = [
 ]
 SLOT_MACRO = "fakeram7_256x34"
 LIST_MACRO = "fakeram7_64x28"
+M4_PITCH = 0.048
 CLOCK_PORTS = {"clk", "s_axil_aclk"}
 # Cells that pass a clock or a scan signal on unchanged, with their input pin, and whether they invert
 PASS_CELLS = [(r"BUF.*|HB\d.*", "A", False), (r"INV.*|CKINV.*", "A", True), (r"ICG.*", "CLK", False)]
@@ -295,8 +296,11 @@ def main():
     channels = [boxes[slots[2 * pair + 1][1]][0] - boxes[slots[2 * pair][1]][2] for pair in range(len(slots) // 2)]
     checks.report("pair channels", all(abs(gap - channel) < 0.5 for gap in channels),
                   " ".join(f"{gap:.2f}" for gap in channels) + f" um, planned {channel}")
+    # The macros sit on the M4 track grid so the router reaches their pins, up to one M4 pitch above the core edge.
     bottoms = {round(boxes[name][1], 3) for _, name in slots}
-    checks.report("slot bank on the south edge", bottoms == {round(core[1], 3)}, f"bottom edges at {sorted(bottoms)}, core at {core[1]:.3f}")
+    lifted = all(0 <= bottom - core[1] < M4_PITCH for bottom in bottoms)
+    checks.report("slot bank on the south edge", len(bottoms) == 1 and lifted,
+                  f"bottom edges at {sorted(bottoms)}, core at {core[1]:.3f}")
     bank_middle = (boxes[slots[0][1]][0] + boxes[slots[-1][1]][2]) / 2
     core_middle = (core[0] + core[2]) / 2
     checks.report("slot bank centred", abs(bank_middle - core_middle) < 1.0, f"bank middle {bank_middle:.2f}, core middle {core_middle:.2f}")

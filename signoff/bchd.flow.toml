@@ -6,7 +6,13 @@ related_clocks = [["clk", "s_axil_aclk"]]
 
 [files]
 synth = "build/synth/bchd.v"
-def = "build/layout/4_place.def"
+def = "build/layout/7_route.def"
+gds = "build/layout/bchd.gds"
+
+# The workload run of the testbench gives the activity. The supplies are fed over the block's M9 pins,
+# which is where the controller's grid meets them.
+[power]
+workload = "test=workload"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,56 @@
+# Global route of bchd, signals on M1 to M7, and timing repair on the routed estimates
+source $::env(SETUP_TCL)
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+set_thread_count 8
+
+# Corners
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(IN).odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $layer_rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
+
+# Route
+global_route -congestion_report_file $::env(OUT)_congestion_first.rpt -verbose
+
+# Repair on the routes
+estimate_parasitics -global_routing
+report_corners {slow fast}
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Limits of the scan_en and test_mode trees, which carry constants in both modes
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $::env(SDC)
+detailed_placement
+check_placement
+
+# Route the repaired placement again in full. It takes seconds, and unlike an incremental update it ends with
+# a congestion report of its own and fails on any overflow that is left.
+global_route -congestion_report_file $::env(OUT)_congestion.rpt -verbose
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+
+# Routed estimates
+estimate_parasitics -global_routing
+set report $::env(OUT)_timing.rpt
+report_design_area > $report
+report_clock_skew >> $report
+report_corners {slow fast}
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_endpoints $::env(OUT)_endpoints.csv global_route $route_setup_margin
