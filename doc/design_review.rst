@@ -7,7 +7,7 @@ errors and mode changes, and one its budgets against the ASAP7 kit. Each reporte
 with a concrete case, and every failing case below was confirmed with a GF(2^14) model, a cycle count or the
 kit's files. Findings R1 to R6 came from that review, and S1 to S3 from a second review of the plan as fixed for
 implementation. All nine held, and the Luoyang-BCHD specification carries every fix. "Covered by" names the
-testbench run or check that shows the fix, and says "not run yet" where that run has not happened.
+testbench run or check that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,8 @@ testbench run or check that shows the fix, and says "not run yet" where that run
        sized from its unit's cell count.
      - Placement density map and placed timing by unit of the first placement of the committed RTL (run 2 of
        the run table).
-       Global-route congestion map (not run yet).
+       Global-route congestion of runs 3 and 4: no overflow, the tightest spot under the slot bank, not in the
+       Chien search.
    * - R4
      - medium
      - The stock platform settings bar SDF* and ICG*, and the technology set-up may only tighten. Taken as the
@@ -71,7 +72,7 @@ testbench run or check that shows the fix, and says "not run yet" where that run
        above 8.93 um some macro would get no via stack.
      - M9 straps 1.2 um wide, each supply at a 6.0 um pitch, so every 8.93 um macro lies under a whole strap
        of each supply.
-     - Sign-off macro, power grid and IR drop checks on the first routed layout (not run yet).
+     - Sign-off macros, grid and IR drop checks of run 4: every macro reaches the grid, drop 1.32% on VDD.
    * - S1
      - high
      - The fixed search start D had no rule for a stalled output. With the output stopped, the next key-equation
@@ -88,7 +89,8 @@ testbench run or check that shows the fix, and says "not run yet" where that run
      - At most 20 ps of skew between the two clock pins. The constraints add it to the setup and hold
        uncertainty of paths between the two clocks only, and the integration notes make it a checked
        requirement on the controller.
-     - Functional and shift constraints. Sign-off timing at SS and FF (not run yet).
+     - Functional and shift constraints. Sign-off timing of run 4 at SS and FF, with the 20 ps in the
+       uncertainty.
    * - S3
      - high
      - The uncorrectable check used the locator degree instead of the length L. A codeword plus

@@ -728,3 +728,11 @@ macro orientation, chains and routing layers).
 
 The sign-off limits use the level ``bchd``, the clocks ``clk`` and ``s_axil_aclk``, the modes ``func`` and
 ``shift``, and the port prefixes above.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e60dcd5``, after the first whole sign-off of the routed layout found nothing in
+the RTL to change (runs 3 and 4 of the run table). From here an RTL change needs a reason from a report, a review
+or a failing test, written in its commit, and a change asked for as an ECO leaves the frozen RTL and scripts as
+they are, with its own patch and sign-off configuration.

@@ -38,3 +38,23 @@ at FF once a clock tree exists. Area is the standard-cell area with scan, withou
      - not run
      - 7,541
      - run02
+   * - 3
+     - first committed RTL
+     - routed, GDS, sign-off
+     - +63.6
+     - 0
+     - +10.2
+     - 0
+     - 80
+     - 8,603
+     - run03
+   * - 4
+     - first committed RTL
+     - routed, GDS, sign-off
+     - +58.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,730
+     - run03
