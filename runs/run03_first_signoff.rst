@@ -71,8 +71,21 @@ and global route stages lifts the case analysis on ``scan_en`` and ``test_mode``
 the macros' 24 nm M4 pins off-track (DRT-0073 on all 697 pins), so the macros are now placed on the M4 track
 grid, 24 nm above the core edge.
 
-Sign-off of run 4, SIGNOFF PASS with 29 checks passed and frozen, antenna, rebuilt, levels and faults not
-applicable:
+Sign-off of run 4 (12.5 minutes of wall time), excerpt of its report:
+
+::
+
+   PASS  slack        36 of 36 items passed
+           note: paths that touch fakeram7_256x34, fakeram7_64x28 are estimates: the timing views are typical only
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 126 of 25318 compare points rest on 20000 random cycles (u_ingest.beat_fifo[0][5] ...)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 44 of the die's 216 windows; --seed draws others
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 28 pin shapes on M9; VSS over its 28 pin shapes on M9
+   SIGNOFF PASS bchd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its slack by mode and corner:
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,10 @@
 include = ["signoff/bchd.limits.toml", "signoff/bchd.flow.toml"]
 design = "design.json"
 
+# The mutants' instrumented bench is one large C++ unit whose compile timed out after 8 minutes on a loaded
+# machine, so every tool's time-out is doubled.
+patience = 2
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.sv"]
