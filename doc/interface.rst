@@ -151,9 +151,12 @@ is ignored. ``CTRL.ERASURE_EN`` is sampled when the first beat of a codeword is 
 effect from the next codeword.
 
 ``s_axis_tready`` is low while ``rst_n`` is low and while all eight codeword slots are in use. It can also drop
-for a cycle or two after a beat with many erasure flags, while their positions are written to the erasure
-list. A new codeword can start in the cycle after the previous one's last beat, and four codewords (a 4 KiB
-page) land at one beat per cycle while slots are free.
+for a few cycles after beats with erasure flags, while their positions are written to the erasure list (three
+cycles in a row have been seen), and for up to five cycles after a frame of one to three beats, while that
+frame's slot claim settles. Otherwise a new codeword can start in the cycle after the previous one's last beat,
+and four codewords (a 4 KiB page) land at one beat per cycle while slots are free. The testbench holds landing
+to this: with at most six codewords in flight, no flagged beat in the last 64 cycles and no frame under four
+beats in the last 16, every offered beat is taken.
 
 Framing errors
 ~~~~~~~~~~~~~~

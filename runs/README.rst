@@ -58,3 +58,13 @@ at FF once a clock tree exists. Area is the standard-cell area with scan, withou
      - 0
      - 8,730
      - run03
+   * - 5
+     - frozen RTL, commit 3fd49fe
+     - sign-off recorded
+     - +58.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,730
+     - run03

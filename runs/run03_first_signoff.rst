@@ -126,3 +126,10 @@ figures lie within 2% of it.
 
 Hold at FF is the thinnest margin, 7.0 ps on a syndrome-to-key-equation scan path. DRC was run on sampled
 windows only, never on the full die. The macro timing and power rest on typical-only views and are estimates.
+
+Run 5 repeated the whole sign-off on the same layout with the testbench of commit ``3fd49fe`` and ``--record``,
+which rewrote runs/signoff.csv: SIGNOFF PASS with 28 checks passed, setup +58.4 ps at SS, hold +7.0 ps at FF,
+power 52.5 mW, and the same layout figures as run 4 (12.9 minutes of wall time). The project's own checks on the
+routed netlist and DEF then passed (scan shift through all eight chains, no unknown control output after reset
+on the RTL and the netlist, signal wires on M1 to M7 only), and so did the stage margins. The layer RC
+correlation failed as in its own record.

@@ -5,10 +5,10 @@ bchd,core_area_um2,19017.8
 bchd,die_area_um2,19630.5
 bchd,excepted_endpoints,0
 bchd,exceptions,4
-bchd,hold_slack_ns,0.006599
+bchd,hold_slack_ns,0.006996
 bchd,period_ns,1.176
-bchd,power_mw,52.4998
-bchd,setup_slack_ns,0.056506
+bchd,power_mw,52.4914
+bchd,setup_slack_ns,0.058359
 bchd,synth_cells,56543
 bchd,timed_endpoints,34073
-bchd,wire_length_um,513927
+bchd,wire_length_um,512944
