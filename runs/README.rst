@@ -68,3 +68,13 @@ at FF once a clock tree exists. Area is the standard-cell area with scan, withou
      - 0
      - 8,730
      - run03
+   * - 6
+     - frozen RTL, commit bfbe155
+     - clean make signoff
+     - +58.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,730
+     - run03

@@ -133,3 +133,9 @@ power 52.5 mW, and the same layout figures as run 4 (12.9 minutes of wall time).
 routed netlist and DEF then passed (scan shift through all eight chains, no unknown control output after reset
 on the RTL and the netlist, signal wires on M1 to M7 only), and so did the stage margins. The layer RC
 correlation failed as in its own record.
+
+Run 6 was one ``make signoff`` from a clean checkout of commit ``bfbe155`` into an empty build folder. It
+rebuilt synthesis, the floorplan, scan, grid, placement, clock trees, routing and the GDS in about six minutes,
+with every stage's figures equal to run 4's, and the sign-off gave SIGNOFF PASS with the record check within 2%
+of runs/signoff.csv. The own checks and the stage margins passed, and the make stopped at the layer RC
+correlation (52.9% within 10%), 19 minutes after it started.
