@@ -99,5 +99,6 @@ testbench run or check that shows the fix.
        and the codeword passed as corrected.
      - L is kept at full width (7 bits). The codeword is uncorrectable when L > floor((48 + f) / 2) or L
        differs from deg(Psi).
-     - Testbench run uncorrectable (the pattern is one of its vectors) and the reference model's own check.
-       Key-equation unit testbench, with length failures from g(x) / m_j(x) for j = 25, 33, 41, 45 and 47.
+     - Testbench run uncorrectable (the pattern is one of its vectors, with two codewords in which
+       deg(Psi) < L inside the limit) and the reference model's own check. Key-equation unit testbench, with
+       length failures from g(x) / m_j(x) for j = 25, 33, 41, 45 and 47.

@@ -682,6 +682,13 @@ the Chien search with correction, and the registers, each from vectors of the mo
 testbench also places the Chien stage's take around the cycle in which the next result finds the hand-off
 register full.
 
+Random traffic never reaches the length check's second branch, deg(Psi) != L with L inside the limit, so the
+model builds two codewords for it (f = 2 with L = 25 and deg(Psi) = 24, and f = 16 with L = 32 and
+deg(Psi) = 31). It draws the odd syndromes, solves S_47 so that the top coefficient of Psi cancels in the last
+iteration, and then solves over GF(2) for the pattern of parity bits that has those syndromes. The erasures sit
+in data bits and are all right. No received word reaches this case without erasures, because for a binary word
+the discrepancy at every even syndrome is zero; we checked this on 4,000 syndrome sets but have no proof.
+
 The top-level testbench (``tb/bchd_tb.sv``) is self-checking and written from this specification and the
 Luoyang-BCHD interface by someone other than the RTL's author. Its runs:
 
@@ -700,7 +707,8 @@ Luoyang-BCHD interface by someone other than the RTL's author. Its runs:
    * - sweep
      - f = 0 to 16, each with e at its largest, sustained
    * - uncorrectable
-     - Patterns beyond the code's reach, the g(x) / m47(x) pattern among them
+     - Patterns beyond the code's reach, the g(x) / m47(x) pattern among them, and two codewords whose errata
+       locator ends with deg(Psi) below L while L stays within floor((48 + f) / 2)
    * - flags
      - Erasure flags up to and beyond 16, then the same kind of stream with ``CTRL.ERASURE_EN`` at 0
    * - framing

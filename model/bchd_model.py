@@ -571,6 +571,105 @@ def pattern_case(rng, pattern, description):
     return Case(description, transmitted, received, [0] * N_BITS)
 
 
+def consistent_syndromes(odd):
+    """S_1 .. S_48 from the 24 odd syndromes, with S_2j = S_j^2 as for any binary word."""
+    syndromes = [0] * N_SYNDROMES
+    for j in range(1, N_SYNDROMES + 1):
+        if j % 2:
+            syndromes[j - 1] = odd[j // 2]
+        else:
+            syndromes[j - 1] = gf_mul(syndromes[j // 2 - 1], syndromes[j // 2 - 1])
+    return syndromes
+
+
+def parity_pattern(syndromes):
+    """The one error pattern in positions 0 to 335 whose odd syndromes are those given, as a binary polynomial.
+
+    The 24 odd syndromes hold 336 independent bits and the parity-check map from the parity positions onto them is
+    a bijection, so Gaussian elimination over GF(2) always finds the pattern.
+    """
+    rows = []
+    for j in range(1, N_SYNDROMES, 2):
+        for bit in range(FIELD_BITS):
+            row = sum((EXP[j * position % FIELD_ORDER] >> bit & 1) << position for position in range(N_PARITY_BITS))
+            rows.append(row | (syndromes[j - 1] >> bit & 1) << N_PARITY_BITS)
+
+    for column in range(N_PARITY_BITS):
+        pivot = next((r for r in range(column, len(rows)) if rows[r] >> column & 1), None)
+        if pivot is None:
+            raise ValueError(f"parity-check map is singular at position {column}")
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for r in range(len(rows)):
+            if r != column and rows[r] >> column & 1:
+                rows[r] ^= rows[column]
+    return sum((rows[position] >> N_PARITY_BITS & 1) << position for position in range(N_PARITY_BITS))
+
+
+def quadratic_roots(points):
+    """Every field element at which the polynomial of degree at most 2 through three points is zero."""
+    (x0, y0), (x1, y1), (x2, y2) = points
+    w0 = gf_mul(y0, gf_inv(gf_mul(x0 ^ x1, x0 ^ x2)))
+    w1 = gf_mul(y1, gf_inv(gf_mul(x1 ^ x0, x1 ^ x2)))
+    w2 = gf_mul(y2, gf_inv(gf_mul(x2 ^ x0, x2 ^ x1)))
+    return [x for x in range(FIELD_ORDER + 1)
+            if gf_mul(w0, gf_mul(x ^ x1, x ^ x2)) ^ gf_mul(w1, gf_mul(x ^ x0, x ^ x2))
+            ^ gf_mul(w2, gf_mul(x ^ x0, x ^ x1)) == 0]
+
+
+def short_locator_syndromes(rng, erasure_positions, attempts=50):
+    """Consistent syndromes for which L ends at (48 + f) / 2 while deg(Psi) is lower, for an even f above 0.
+
+    S_47 enters only the last two iterations, through T_46 and T_47, so the coefficient of Psi at x^((48 + f) / 2)
+    is a polynomial of degree at most 2 in S_47 while L takes the same steps. Three trial runs give that
+    polynomial and each of its roots is tried. The top coefficient can only cancel in the iteration that reads
+    T_(2L - f - 1). With f = 0 that is an even syndrome, whose discrepancy is 0 for any binary word, so the case
+    needs erasures. With an odd f it is not the last iteration, and a second condition would be needed.
+    """
+    erasures = len(erasure_positions)
+    if erasures % 2 or not 0 < erasures <= MAX_ERASURES:
+        raise ValueError(f"deg(Psi) < L at the limit is built for an even f from 2 to 16, not {erasures}")
+    gamma = erasure_locator(erasure_positions)
+    limit = (N_SYNDROMES + erasures) // 2
+
+    def run(odd):
+        _, psi, length, _ = berlekamp_massey(consistent_syndromes(odd), gamma, erasures)
+        return psi, length
+
+    for _ in range(attempts):
+        odd = [rng.randrange(FIELD_ORDER + 1) for _ in range(N_SYNDROMES // 2)]
+        points = []
+        for trial in (0, 1, 2):
+            odd[-1] = trial
+            points.append((trial, run(odd)[0][limit]))
+        roots = quadratic_roots(points)
+        if len(roots) > 2:
+            continue
+        for root in roots:
+            odd[-1] = root
+            psi, length = run(odd)
+            if length == limit and poly_degree(psi) < length:
+                return consistent_syndromes(odd), length, poly_degree(psi)
+    raise RuntimeError(f"no deg(Psi) < L case found for f={erasures} in {attempts} draws")
+
+
+def short_locator_case(rng, erasures):
+    """A codeword plus the parity pattern of short-locator syndromes, with f right erasures in the data."""
+    transmitted = random_codeword(rng)
+    erasure_positions = sorted(rng.sample(range(N_DATA_BITS), erasures))
+    syndromes, length, degree = short_locator_syndromes(rng, erasure_positions)
+    received = poly_to_bits(bits_to_poly(transmitted) ^ parity_pattern(syndromes))
+    if compute_syndromes(received) != syndromes:
+        raise RuntimeError("parity pattern does not give the chosen syndromes")
+
+    flags = [0] * N_BITS
+    for stream_index in erasure_positions:
+        flags[stream_index] = 1
+    errors = [s for s in range(N_BITS) if received[s] != transmitted[s]]
+    description = (f"{len(errors)} parity bits solved for deg(Psi) < L, f={erasures} wrong=0, "
+                   f"L={length} degree={degree}")
+    return Case(description, transmitted, received, flags, errors, erasure_positions)
+
+
 def decode_case(case):
     return decode(case.received, case.flags, case.erasure_enable)
 
@@ -915,8 +1014,11 @@ def uncorrectable_set(rng):
                          lambda decoding: decoding.cause == CAUSE_ROOTS and decoding.roots)
     m47 = pattern_case(rng, m47_pattern(), "codeword + g/m47, L=47")
     shortened = pattern_case(rng, shortened_root_pattern(), "codeword + x^8528 mod g, root on a padded lane")
-    return VectorSet("uncorrectable", "one codeword per cause, the g/m47 pattern and a root outside the codeword",
-                     [length, forney, roots, m47, shortened])
+
+    # deg(Psi) < L within the limit, which no random pattern gave
+    short = [short_locator_case(rng, erasures) for erasures in (2, 16)]
+    return VectorSet("uncorrectable", "one codeword per cause, the g/m47 pattern, a root outside the codeword "
+                     "and deg(Psi) < L within the limit", [length, forney, roots, m47, shortened] + short)
 
 
 def flags_set(rng):
@@ -998,7 +1100,7 @@ vector sets:
   workload       24 correctable codewords of mixed weight, for the sustained run
   review         single erasures right and wrong, heavy erasure patterns
   sweep          f = 0 to 16 with e = floor((48 - f) / 2)
-  uncorrectable  each failure cause, the g/m47 pattern, a root outside the codeword
+  uncorrectable  each failure cause, the g/m47 pattern, a root outside the codeword, deg(Psi) < L
   flags          16 and 17 flags, ignored flags in the last beat, erasures in the parity
   erasure_off    flagged codewords decoded with CTRL.ERASURE_EN = 0 (every other set expects 1)
 

@@ -68,3 +68,49 @@ def test_vector_file_sizes(builder):
     assert len(data_lines(CASES / f"{name}.in.hex")) == model.N_BEATS_IN * count
     assert len(data_lines(CASES / f"{name}.out.hex")) == model.N_BEATS_OUT * count
     assert len(data_lines(CASES / f"{name}.status.hex")) == count
+
+
+@pytest.fixture(scope="module")
+def uncorrectable():
+    return model.build_vector_set(model.uncorrectable_set, 1)
+
+
+def check_short_locator(case):
+    """Decode a case built for deg(Psi) != L within the length limit and return its status."""
+    erasures = len(case.erasure_positions)
+    flipped = [s for s in range(model.N_BITS) if case.received[s] != case.transmitted[s]]
+    assert not any(model.compute_syndromes(case.transmitted)), "transmitted word is not a codeword"
+    assert flipped and min(flipped) >= model.N_DATA_BITS, "pattern reaches outside the parity"
+    assert case.flags == [int(s in case.erasure_positions) for s in range(model.N_BITS)], "flags differ"
+    assert not set(flipped) & set(case.erasure_positions), "an erased bit is flipped"
+
+    decoding = model.decode_case(case)
+    length, degree = decoding.length, decoding.degree
+    limit = (model.N_SYNDROMES + erasures) // 2
+    assert decoding.erasure_count == erasures
+    assert length <= limit and degree != length, f"L {length}, deg(Psi) {degree}, limit {limit}"
+
+    # Massey's own run on T_f .. T_47 must agree, as Psi is Gamma times its connection polynomial
+    connection, complexity = model.textbook_massey(decoding.modified_syndromes[erasures:])
+    assert (length, degree) == (erasures + complexity, erasures + model.poly_degree(connection))
+
+    expected = model.status_word(erasures=erasures, uncorrectable=True, cause=model.CAUSE_LENGTH)
+    assert decoding.status == expected, f"status {decoding.status:04x}, expected {expected:04x}"
+    assert decoding.corrected_bits == case.received, "bits flipped after a length failure"
+    return expected
+
+
+@pytest.mark.parametrize("erasures", [2, 16])
+def test_short_locator_vector(uncorrectable, erasures):
+    found = [index for index, case in enumerate(uncorrectable.cases)
+             if "deg(Psi) < L" in case.description and len(case.erasure_positions) == erasures]
+    assert len(found) == 1, f"{len(found)} deg(Psi) < L cases with f={erasures} in the uncorrectable set"
+    index = found[0]
+    case = uncorrectable.cases[index]
+    expected = check_short_locator(case)
+
+    statuses = data_lines(CASES / "uncorrectable.status.hex")
+    assert int(statuses[index].split()[0], 16) == expected, f"status file entry {index} is {statuses[index]}"
+    outputs = data_lines(CASES / "uncorrectable.out.hex")[index * model.N_BEATS_OUT:(index + 1) * model.N_BEATS_OUT]
+    assert outputs == [f"{word:08x}" for word in model.output_beats(case.received)], \
+        "expected output is not the received word"
