@@ -13,8 +13,10 @@ grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(3)/synthesis.log || true
 endef
 
 # Layout stage: $(call layout,script,log,variables)
+LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+
 define layout
-env $(3) $(LAYOUT) -exit $(1) > $(2) 2>&1 || { grep -v "^read \|ODB-0227" $(2) | tail -30; exit 1; }
+env LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) $(LAYOUT) -exit $(1) > $(2) 2>&1 || { grep -v "^read \|ODB-0227" $(2) | tail -30; exit 1; }
 endef
 
 # Equivalence of the placed netlist with the RTL. The checker refuses paths through links and inputs in its own
