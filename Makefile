@@ -15,6 +15,7 @@ SHIFT_SDC := constraints/bchd_shift.sdc
 SETUP := $(SETUP_DIR)/setup.tcl
 NETLIST := $(SYNTH_DIR)/bchd.v
 SETTINGS := flow/settings.tcl
+HOOKS := tools/layout_hooks.tcl
 CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 PLACED := $(LAYOUT_DIR)/4_place
 CTS := $(LAYOUT_DIR)/5_cts
@@ -53,7 +54,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # Floorplan
-$(eval $(call content,floorplan,$(NETLIST) $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/floorplan.tcl))
+$(eval $(call content,floorplan,$(NETLIST) $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/floorplan.tcl))
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(LAYOUT_DIR)
 	$(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log,$(layout_variables) \
@@ -62,7 +63,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
 # Scan flops
-$(eval $(call content,scan,$(LAYOUT_DIR)/1_floorplan.odb $(SETUP) $(SETTINGS) flow/scan_swap.tcl))
+$(eval $(call content,scan,$(LAYOUT_DIR)/1_floorplan.odb $(SETUP) $(SETTINGS) $(HOOKS) flow/scan_swap.tcl))
 $(LAYOUT_DIR)/2_scan.odb: $(STAMPS)/scan.sum
 	$(call layout,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_scan.log,$(layout_variables) \
 	  IN=$(abspath $(LAYOUT_DIR)/1_floorplan) OUT=$(abspath $(LAYOUT_DIR)/2_scan))
@@ -70,14 +71,14 @@ $(LAYOUT_DIR)/2_scan.odb: $(STAMPS)/scan.sum
 scan: $(LAYOUT_DIR)/2_scan.odb
 
 # Power grid
-$(eval $(call content,power_grid,$(LAYOUT_DIR)/2_scan.odb $(SETUP) $(SETTINGS) flow/power_grid.tcl))
+$(eval $(call content,power_grid,$(LAYOUT_DIR)/2_scan.odb $(SETUP) $(SETTINGS) $(HOOKS) flow/power_grid.tcl))
 $(LAYOUT_DIR)/3_power_grid.odb: $(STAMPS)/power_grid.sum
 	$(call layout,flow/power_grid.tcl,$(LAYOUT_DIR)/3_power_grid.log,$(layout_variables) \
 	  IN=$(abspath $(LAYOUT_DIR)/2_scan) OUT=$(abspath $(LAYOUT_DIR)/3_power_grid))
 power-grid: $(LAYOUT_DIR)/3_power_grid.odb
 
 # Placement, scan chains and placed timing
-$(eval $(call content,place,$(LAYOUT_DIR)/3_power_grid.odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl \
+$(eval $(call content,place,$(LAYOUT_DIR)/3_power_grid.odb $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/place.tcl flow/scan_stitch.tcl \
   flow/reports.tcl))
 $(PLACED).odb: $(STAMPS)/place.sum
 	$(call layout,flow/place.tcl,$(LAYOUT_DIR)/4_place.log,$(layout_variables) \
@@ -88,7 +89,7 @@ $(PLACED).odb: $(STAMPS)/place.sum
 place: $(PLACED).odb
 
 # Clock trees and repair behind them
-$(eval $(call content,cts,$(PLACED).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/cts.tcl flow/reports.tcl))
+$(eval $(call content,cts,$(PLACED).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/cts.tcl flow/reports.tcl))
 $(CTS).odb: $(STAMPS)/cts.sum
 	$(call layout,flow/cts.tcl,$(LAYOUT_DIR)/5_cts.log,$(layout_variables) \
 	  IN=$(abspath $(PLACED)) OUT=$(abspath $(CTS)))
@@ -96,7 +97,7 @@ $(CTS).odb: $(STAMPS)/cts.sum
 cts: $(CTS).odb
 
 # Global route and repair on its estimates
-$(eval $(call content,global_route,$(CTS).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/global_route.tcl flow/reports.tcl))
+$(eval $(call content,global_route,$(CTS).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/global_route.tcl flow/reports.tcl))
 $(GLOBAL_ROUTE).odb: $(STAMPS)/global_route.sum
 	$(call layout,flow/global_route.tcl,$(GLOBAL_ROUTE).log,$(layout_variables) \
 	  IN=$(abspath $(CTS)) OUT=$(abspath $(GLOBAL_ROUTE)))
@@ -105,7 +106,7 @@ $(GLOBAL_ROUTE).odb: $(STAMPS)/global_route.sum
 global-route: $(GLOBAL_ROUTE).odb
 
 # Detailed route, fill and routed timing
-$(eval $(call content,route,$(GLOBAL_ROUTE).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/detail_route.tcl flow/reports.tcl))
+$(eval $(call content,route,$(GLOBAL_ROUTE).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/detail_route.tcl flow/reports.tcl))
 $(ROUTED).odb: $(STAMPS)/route.sum
 	$(call layout,flow/detail_route.tcl,$(ROUTED).log,$(layout_variables) \
 	  IN=$(abspath $(GLOBAL_ROUTE)) OUT=$(abspath $(ROUTED)))

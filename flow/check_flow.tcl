@@ -7,7 +7,7 @@ foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
 read_db $::env(IN).odb
-source $layer_rc_file
+read_layer_rc
 
 set findings {}
 

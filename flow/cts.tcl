@@ -14,7 +14,7 @@ foreach lib [concat $fast_libs $macro_libs] {
 }
 read_db $::env(IN).odb
 read_sdc $::env(SDC)
-source $layer_rc_file
+read_layer_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
 
@@ -43,8 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 detailed_placement
 
 # Memory clock pins on the register tree. Each macro, or each pair whose pins face one channel, gets a buffer

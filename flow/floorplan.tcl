@@ -14,7 +14,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 read_verilog $::env(NETLIST)
 link_design bchd
 read_sdc $::env(SDC)
-source $layer_rc_file
+read_layer_rc
 set_dont_use $dont_use_cells
 
 set db [ord::get_db]
@@ -80,10 +80,13 @@ set core_height [expr {sqrt($total_area / $core_utilization / $core_aspect)}]
 set rows [expr {int(round($core_height / $row_height))}]
 set sites [expr {int(round($core_aspect * $rows * $row_height / $site_width))}]
 # A margin of four rows keeps the rows off the die edge, where the pins stand.
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space [expr {4 * $row_height}]
+set margin [expr {4 * $row_height}]
+set core_x1 [expr {$margin + $sites * $site_width}]
+set core_y1 [expr {$margin + $rows * $row_height}]
+initialize_floorplan -site $site -core_area [list $margin $margin $core_x1 $core_y1] \
+  -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]]
 
 source $tracks_file
-align_tracks
 
 lassign [microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]

@@ -15,7 +15,7 @@ foreach lib [concat $fast_libs $macro_libs] {
 read_db $::env(IN).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $layer_rc_file
+read_layer_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
 

@@ -9,7 +9,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 read_db $::env(IN).odb
 read_sdc $::env(SDC)
-source $layer_rc_file
+read_layer_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
 
@@ -29,16 +29,20 @@ global_placement -timing_driven -incremental -density $place_density
 # Scan chains, by where the flops now stand
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Repair and legalization. scan_en is held by case analysis, and -case_ports still gives it a buffer tree.
-# The annealing of improve_placement stretches some nets past their slew limit, so repair runs again after it.
+# Repair and legalization. scan_en and test_mode carry constants in both modes, which hides their fanout from
+# repair, so their case analysis is lifted while it runs. The annealing of improve_placement stretches some
+# nets past their slew limit, so repair runs again after it.
+set constant_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $constant_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 check_placement
+set_case_analysis 0 $constant_ports
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def

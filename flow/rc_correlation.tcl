@@ -47,7 +47,7 @@ if {$step eq "estimate"} {
   read_db $::env(IN).odb
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  source $layer_rc_file
+  read_layer_rc
   set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

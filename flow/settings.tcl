@@ -45,6 +45,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 55
+set tree_options {}
 set clock_balance_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_pair_distance 6.0
@@ -54,3 +55,18 @@ set place_setup_margin 50
 set cts_setup_margin 30
 set route_setup_margin 20
 set hold_margin 12
+
+# Layer values for the estimates, then any command that must follow them
+set after_layer_rc {}
+proc read_layer_rc {} {
+  global layer_rc_file after_layer_rc
+  uplevel #0 [list source $layer_rc_file]
+  foreach command $after_layer_rc {
+    uplevel #0 $command
+  }
+}
+
+# Options that only the layout tool has
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
