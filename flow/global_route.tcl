@@ -19,7 +19,11 @@ read_layer_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
 
-# Route
+# Route. The detailed router lays about a fifth less wire on M6 and M7 than the global route gives them, so
+# those layers offer global routing a quarter less room, and the estimate sees wires where they will be.
+foreach {layer share} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -congestion_report_file $::env(OUT)_congestion_first.rpt -verbose
 
 # Repair on the routes

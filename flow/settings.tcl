@@ -29,6 +29,7 @@ set supply_pin_layer M9
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 set route_calls 3
+set route_layer_adjustments {M6 0.25 M7 0.25}
 
 # Scan
 set scan_chains 8
