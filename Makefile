@@ -223,7 +223,7 @@ own-checks: scan-shift reset-x check-targets
 # Sign-off groups that need only the sources, and the early check of the placed layout
 SIGNOFF_CONFIG := signoff/bchd.toml
 
-.PHONY: model-test signoff-sources signoff-early test
+.PHONY: model-test signoff-sources signoff-early test ci-sources ci-layout
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -234,8 +234,27 @@ signoff-sources:
 signoff-early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-# The test command of continuous integration
-test: model-test signoff-sources ci-flow signoff-early own-checks
+# The test command of continuous integration. The checks that need only the sources run beside the flow, each
+# side in order, and each side prints its time.
+define timed
+@start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(1); status=$$?; \
+  echo "ci: $(1) took $$(($$(date +%s) - start)) s"; exit $$status
+endef
+
+test:
+	$(MAKE) --no-print-directory --output-sync=recurse -j2 ci-sources ci-layout
+
+ci-sources:
+	$(call timed,model-test)
+	$(call timed,signoff-sources)
+
+ci-layout:
+	$(call timed,synth)
+	$(call timed,place)
+	$(call timed,check-flow check-layout picture)
+	$(call timed,equivalence)
+	$(call timed,signoff-early)
+	$(call timed,own-checks)
 
 # Layer RC against OpenRCX on the routed layout. The estimate is the router's own from its stored guides,
 # and the extraction runs in OpenROAD on the routed DEF, as at sign-off.
