@@ -648,8 +648,7 @@ The technology set-up is generated at build time from the installed kit's Libert
 * Only the LVT and RVT flavours are loaded, so SLVT stays at 0% of instances, inside the specification's limit of
   25%.
 * The layer RC is computed from the kit's extraction rules, for a wire between the layers below and above it
-  with a neighbour at minimum spacing on a fixed share of its sides. That share is the value the correlation
-  against extraction adjusts.
+  with a neighbour at minimum spacing on a quarter of its sides and one track free on the others.
 * The routing tracks are the kit's, for M1 to M9.
 
 The set-up does not start from the stock flow's platform settings. Those bar every scan flop and clock gate
@@ -661,6 +660,43 @@ Two correlation targets hold the set-up to the sign-off tools. The estimated cap
 OpenRCX for 90% of the nets over 20 um, with every layer's mean within 5%. Among the 1,000 worst endpoints, none
 that meets its stage margin at placement, clock tree or global route may fail at sign-off, and the median excess
 must stay under 30 ps.
+
+The layer values alone miss the first target by far, because a global route prices wire from gcell centres and
+cannot know a wire's neighbours. So every stage estimates with the layout tool's forecast of OpenRCX from the
+kit's own extraction rules, and keeps the layer values only where the tool has no forecast. The global route
+also offers M6 and M7 a quarter less room than they have, because the detailed router lays about a fifth less
+wire there than the global route assigns them. The record of runs 7 to 10 gives the attempts and what they
+reached (about 82% of the nets within 10%, every layer mean within 3%).
+
+The stage margins follow from the excess (stage slack less sign-off slack) of each stage's 1,000 worst setup
+endpoints on runs 8 and 9, where the estimates were the ones above. An endpoint that meets a margin m fails at
+sign-off only if its excess is above m. Each margin is therefore the excess that 90% of those endpoints stay
+under, rounded up to 10 ps, and at least 20 ps, which covers the difference between the layout tool's timer and
+sign-off's on the same parasitics (up to 14 ps on register endpoints).
+
+.. list-table:: Stage margins
+   :header-rows: 1
+
+   * - Stage
+     - Estimate
+     - Excess, median and 90%
+     - Margin
+   * - Placement (no setup repair)
+     - placement, forecast
+     - +9 to +16, +60 to +65 ps
+     - 70 ps
+   * - Clock tree
+     - placement, forecast, propagated clocks
+     - -59 to -54, -26 to -25 ps
+     - 20 ps
+   * - Global route
+     - global route, forecast
+     - -33, -17 ps
+     - 20 ps
+
+Placement excess is large because its clocks are still ideal and the later stages repair the paths that it
+reports, and the global-route stage reads 33 ps pessimistic at the median, mostly from the timer. The final
+layout is held to these margins in the stage-margin record.
 
 Power and IR drop
 -----------------

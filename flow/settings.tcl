@@ -52,8 +52,8 @@ set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_pair_distance 6.0
 
 # Stage margins, in ps, for repair and the endpoint correlation
-set place_setup_margin 50
-set cts_setup_margin 30
+set place_setup_margin 70
+set cts_setup_margin 20
 set route_setup_margin 20
 set hold_margin 12
 
