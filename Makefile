@@ -2,6 +2,7 @@
 
 include tools/bchd.mk
 include tools/owncheck.mk
+include flow/repair_area.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SETUP_DIR := build/flow/setup
@@ -142,11 +143,11 @@ $(VIEWS_DIR)/bchd.lef: $(STAMPS)/views.sum
 	cp $(GDS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
 views: $(VIEWS_DIR)/bchd.lef
 
-# Whole sign-off of the final layout, then the own checks on its netlist
+# Whole sign-off of the final layout, then the own checks on its netlist and the correlation reports
 signoff: $(FINAL).odb $(GDS)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_ROUTED=--routed
-	$(MAKE) stage-margins rc-correlation
+	$(MAKE) stage-margins repair-area rc-correlation
 
 # Constraints in both modes, macros and supplies on the placed layout
 $(eval $(call content,check_flow,$(PLACED).odb $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/check_flow.tcl))
