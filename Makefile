@@ -286,3 +286,28 @@ stage-margins: $(MARGIN_DIR)/signoff_endpoints.csv
 	  --signoff $<
 
 .PHONY: rc-correlation stage-margins
+
+# Neighbours of the routed wires, by layer: the share of their sides with another shape one or two tracks away
+OCCUPANCY_DIR := build/occupancy
+$(OCCUPANCY_DIR)/segments.csv: $(ROUTED).def $(SETUP) flow/wire_segments.tcl
+	@mkdir -p $(OCCUPANCY_DIR)
+	env SETUP_TCL=$(abspath $(SETUP)) IN=$(abspath $(ROUTED)) OUT=$(abspath $@) \
+	  openroad -no_init -exit flow/wire_segments.tcl > $(OCCUPANCY_DIR)/segments.log 2>&1 \
+	  || { tail -20 $(OCCUPANCY_DIR)/segments.log; exit 1; }
+neighbour-occupancy: $(OCCUPANCY_DIR)/segments.csv
+	python3 scripts/neighbour_occupancy.py $< --json $(OCCUPANCY_DIR)/occupancy.json
+
+# The sign-off's DRC on further draws of its windows, each in a folder of its own, and the windows they cover
+DRC_SEEDS := 1 2 3 4 5 6 7 8
+DRC_DIR := build/drc
+drc-windows: $(GDS)
+	@mkdir -p $(DRC_DIR)
+	status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_DIR)/seed$$seed > $(DRC_DIR)/seed$$seed.log 2>&1 \
+	    || status=1; \
+	  echo "seed $$seed: $$(grep -h "^[A-Z]*  *drc \|windows" $(DRC_DIR)/seed$$seed.log | tr -s ' ' | paste -sd ' ')"; \
+	done; exit $$status
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) \
+	  --json $(DRC_DIR)/windows.json
+
+.PHONY: neighbour-occupancy drc-windows

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Which of the die's DRC windows each sign-off DRC run checked, and how many all runs together cover."""
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+# Cut layers, which the window cut clips; the cell rails and boundary run past it
+CUT_LAYERS = {21, 25, 35, 45}
+
+
+def fail(message):
+    print(f"drc windows: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def window_box(path):
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    box = None
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer in CUT_LAYERS:
+            region = db.Region(top.begin_shapes_rec(index))
+            if not region.is_empty():
+                box = region.bbox() if box is None else box + region.bbox()
+    if box is None:
+        fail(f"{path}: no cut shapes")
+    return box.to_dtype(layout.dbu), top.dbbox()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--columns", type=int, default=18)
+    parser.add_argument("--rows", type=int, default=12)
+    parser.add_argument("--json", help="write each run's windows here")
+    args = parser.parse_args()
+
+    covered = {}
+    total = args.columns * args.rows
+    for folder in args.runs:
+        files = sorted(Path(folder).glob("window*.gds"), key=lambda p: int(re.findall(r"\d+", p.name)[0]))
+        if not files:
+            fail(f"{folder}: no window GDS")
+        cells = set()
+        for path in files:
+            box, die = window_box(path)
+            pitch_x = die.width() / args.columns
+            pitch_y = die.height() / args.rows
+            centre_x = (box.left + box.right) / 2
+            centre_y = (box.bottom + box.top) / 2
+            column = int(centre_x // pitch_x)
+            row = int(centre_y // pitch_y)
+            if box.width() > 1.5 * pitch_x or box.height() > 1.5 * pitch_y:
+                fail(f"{path}: {box} is larger than one window")
+            cells.add((column, row))
+        if len(cells) != len(files):
+            fail(f"{folder}: {len(files)} windows map to {len(cells)} places")
+        covered[folder] = sorted(cells)
+        print(f"{folder}: {len(cells)} windows")
+    union = set().union(*map(set, covered.values()))
+    print(f"all runs: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}%)")
+    for row in reversed(range(args.rows)):
+        print("  " + "".join("#" if (column, row) in union else "." for column in range(args.columns)))
+    if args.json:
+        Path(args.json).write_text(json.dumps({k: [list(c) for c in v] for k, v in covered.items()}, indent=1))
+
+
+if __name__ == "__main__":
+    main()
