@@ -44,6 +44,17 @@ check_placement
 # a congestion report of its own and fails on any overflow that is left.
 global_route -congestion_report_file $::env(OUT)_congestion.rpt -verbose
 
+# The new routes can stretch a net past its slew limit, most often that of a hold buffer outside a channel
+# driving a macro pin inside it, so the limits are repaired once more on them and the touched nets rerouted.
+global_route -start_incremental
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $::env(SDC)
+detailed_placement
+check_placement
+global_route -end_incremental
+
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
 
