@@ -669,34 +669,36 @@ wire there than the global route assigns them. The record of runs 7 to 10 gives 
 reached (about 82% of the nets within 10%, every layer mean within 3%).
 
 The stage margins follow from the excess (stage slack less sign-off slack) of each stage's 1,000 worst setup
-endpoints on runs 8 and 9, where the estimates were the ones above. An endpoint that meets a margin m fails at
-sign-off only if its excess is above m. Each margin is therefore the excess that 90% of those endpoints stay
-under, rounded up to 10 ps, and at least 20 ps, which covers the difference between the layout tool's timer and
-sign-off's on the same parasitics (up to 14 ps on register endpoints).
+endpoints, measured with the estimates above. An endpoint that meets a margin m fails at sign-off only if its
+excess is above m, and the repairs of the later stages raise the sign-off slack of the endpoints that an
+earlier stage reported.
+
+* Global route is the last stage that repairs. Its estimate read 6 to 43 ps pessimistic on every one of its
+  1,000 worst endpoints in runs 8 and 9, so its margin only has to cover the difference between the layout
+  tool's timer and sign-off's on the same parasitics, up to 14 ps on register endpoints: 20 ps.
+* Placement does not repair setup, and its clocks are still ideal. Its margin is the excess that 90% of its
+  endpoints stayed under in runs 8 and 9 (60 to 65 ps), rounded up to 70 ps.
+* The clock-tree stage's margin sets how far the tree stage lifts the endpoints that placement reports. With
+  30 ps, the median excess of placement was 9 to 16 ps (runs 8 and 9). With 20 ps it was 47 ps, over the
+  target's 30 ps, because fewer of those endpoints were lifted (run 11). So it stays at 30 ps.
 
 .. list-table:: Stage margins
    :header-rows: 1
 
    * - Stage
      - Estimate
-     - Excess, median and 90%
      - Margin
    * - Placement (no setup repair)
      - placement, forecast
-     - +9 to +16, +60 to +65 ps
      - 70 ps
    * - Clock tree
      - placement, forecast, propagated clocks
-     - -59 to -54, -26 to -25 ps
-     - 20 ps
+     - 30 ps
    * - Global route
      - global route, forecast
-     - -33, -17 ps
      - 20 ps
 
-Placement excess is large because its clocks are still ideal and the later stages repair the paths that it
-reports, and the global-route stage reads 33 ps pessimistic at the median, mostly from the timer. The final
-layout is held to these margins in the stage-margin record.
+The final layout is held to these margins in the stage-margin record.
 
 Power and IR drop
 -----------------

@@ -53,7 +53,7 @@ set memory_pair_distance 6.0
 
 # Stage margins, in ps, for repair and the endpoint correlation
 set place_setup_margin 70
-set cts_setup_margin 20
+set cts_setup_margin 30
 set route_setup_margin 20
 set hold_margin 12
 
