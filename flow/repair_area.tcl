@@ -57,6 +57,7 @@ proc classify {name change before after} {
     {^rebuffer[0-9]+$} rebuffer setup_buffer
     {^split[0-9]+$} split setup_buffer
     {^clone[0-9]+$} clone setup_buffer
+    {^remap[0-9]+$} remap setup_buffer
     {^(load_slew|wire|max_cap|fanout|gain)[0-9]+$} design_rule setup_buffer
     {^(input|output)[0-9]+$} port_buffer other
     {^(scan_en|test_mode)_buffer[0-9]*$} port_buffer other

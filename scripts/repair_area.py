@@ -14,7 +14,7 @@ CHANGE_HEADER = ["stage", "instance", "change", "kind", "class", "master_before"
 
 CLASSES = {
     "setup_resize": "setup resizing",
-    "setup_buffer": "setup buffering",
+    "setup_buffer": "setup buffering and remapping",
     "hold": "hold buffers",
     "clock": "clock tree",
     "other": "other",
@@ -30,6 +30,8 @@ KINDS = {
     "design_rule": "setup_buffer",
     "removed_buffer": "setup_buffer",
     "removed_logic": "setup_buffer",
+    "remap": "setup_buffer",
+    "removed_remap": "setup_buffer",
     "hold": "hold",
     "hold_resize": "hold",
     "removed_hold": "hold",
