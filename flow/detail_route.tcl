@@ -22,7 +22,8 @@ set_dont_use $dont_use_cells
 # wires.
 set drc_report $::env(OUT)_drc.rpt
 for {set call 1} {$call <= $route_calls} {incr call} {
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1]
   set channel [open $drc_report]
   set left [regexp -all -line {^violation type:} [read $channel]]
   close $channel
