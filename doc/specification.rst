@@ -630,9 +630,10 @@ placement but lets repair place the hold buffers that the SRAM inputs need.
    * - South
      - none (slot bank)
 
-Signals are routed on M2 to M7, inside the specification's M1 to M7. M1 carries only the cells' own pins and
-the rails, because a short router wire on M1 over a cell pin can break the kit's rule that a V0 cut be exactly
-as wide as its M1 (V0.M1.AUX.3, found by a further DRC draw on run 12). The power grid has M1 and M2 rails, M8 and M9 straps over the whole core, and via stacks
+Signals use M1 to M7. Global routing may use all seven, but the detailed router draws no wire on M1, because
+a short piece of M1 over a cell pin can break the kit's rule that a V0 cut be exactly as wide as its M1
+(V0.M1.AUX.3, found by a further DRC draw on run 12). Holding global routing to M2 as well (run 13) crowded
+the routes along the slot bank into detours of over 300 um, and 24 pins broke the slew limit. The power grid has M1 and M2 rails, M8 and M9 straps over the whole core, and via stacks
 between them, with the block's supply pins on M9. The macros' M4 supply stripes run horizontally like M8, so only
 the M9 straps cross them. The M9 pitch over the bank must stay below the macro width of 8.93 um, so that every
 macro gets via stacks. We use straps 1.2 um wide, alternating VDD and VSS every 3.0 um, so each supply repeats at

@@ -19,11 +19,12 @@ read_layer_rc
 set_dont_use $dont_use_cells
 
 # Route. A call that stops with a few knots left can close them in a further call, which goes on from its
-# wires.
+# wires. The detailed router draws no wire on M1, where a short piece over a cell pin can make the M1 wider
+# than the cell's V0 cut beneath it.
 set drc_report $::env(OUT)_drc.rpt
 for {set call 1} {$call <= $route_calls} {incr call} {
-  detailed_route -output_drc $drc_report -verbose 1 -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1]
+  detailed_route -output_drc $drc_report -verbose 1 -bottom_routing_layer [lindex $detail_route_layers 0] \
+    -top_routing_layer [lindex $detail_route_layers 1]
   set channel [open $drc_report]
   set left [regexp -all -line {^violation type:} [read $channel]]
   close $channel

@@ -26,7 +26,8 @@ set m8_pitch_rows 26
 set supply_pin_layer M9
 
 # Routing
-set signal_layers {M2 M7}
+set signal_layers {M1 M7}
+set detail_route_layers {M2 M7}
 set supply_layers {M8 M9}
 set route_calls 3
 set route_layer_adjustments {M6 0.25 M7 0.25}
