@@ -114,6 +114,9 @@ $(ROUTED).odb: $(STAMPS)/route.sum
 	@grep "^route:\|^timing:\|^endpoints:" $(ROUTED).log
 route: $(ROUTED).odb
 
+# Each stage writes its DEF and netlist beside its database
+$(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
+
 # GDS of the final layout, with the kit's cell layouts and the memories as black boxes
 $(eval $(call content,gds,$(FINAL).def $(SETUP) flow/stream_gds.py))
 $(GDS): $(STAMPS)/gds.sum
