@@ -26,7 +26,7 @@ FINAL := $(ROUTED)
 GDS := $(LAYOUT_DIR)/bchd.gds
 VIEWS_DIR := build/views
 
-.PHONY: setup synth floorplan scan power-grid place cts global-route route gds picture-routed views signoff \
+.PHONY: setup synth floorplan scan power-grid place cts global-route route gds picture-routed doc-images views signoff \
   check-flow check-layout picture equivalence ci-flow FORCE
 
 # $(call content,stamp,files): a checksum file that is rewritten only when the sums of the files differ. Each
@@ -131,20 +131,9 @@ $(FINAL).png: $(STAMPS)/picture_routed.sum
 	  openroad -gui -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1
 picture-routed: $(FINAL).png
 
-# Hand-off views: GDS, abstract, netlist, timing models and parasitics at each corner, each corner in a
-# session of its own, and the constraints. The models are written from a copy of the functional
-# constraints without the port drivers, which would count into every arc of the model.
-view_variables = SETUP_TCL=$(abspath $(SETUP)) SDC=$(abspath $(VIEWS_DIR)/bchd_model.sdc) IN=$(abspath $(FINAL)) \
-  VIEWS=$(abspath $(VIEWS_DIR))
-$(eval $(call content,views,$(FINAL).odb $(GDS) $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/views.tcl))
-$(VIEWS_DIR)/bchd.lef: $(STAMPS)/views.sum
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/bchd_model.sdc
-	$(call layout,flow/views.tcl,$(VIEWS_DIR)/views_SS.log,$(view_variables) CORNER=SS)
-	$(call layout,flow/views.tcl,$(VIEWS_DIR)/views_TT.log,$(view_variables) CORNER=TT)
-	$(call layout,flow/views.tcl,$(VIEWS_DIR)/views_FF.log,$(view_variables) CORNER=FF)
-	cp $(GDS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
-views: $(VIEWS_DIR)/bchd.lef
+# The routed picture of the README and the specification, reduced from the one above
+doc-images: $(FINAL).png
+	convert $< -resize 640x -colors 256 doc/images/bchd_routed.png
 
 # Whole sign-off of the final layout, then the own checks on its netlist and the correlation reports
 signoff: $(FINAL).odb $(GDS)
@@ -314,3 +303,6 @@ drc-windows: $(GDS)
 	  --json $(DRC_DIR)/windows.json
 
 .PHONY: neighbour-occupancy drc-windows
+
+# Hand-off views, their check at a top, and the hand-off folder
+include flow/handoff.mk
