@@ -252,6 +252,7 @@ ci-layout:
 # Layer RC against OpenRCX on the routed layout. The estimate is the router's own from its stored guides,
 # and the extraction runs in OpenROAD on the routed DEF, as at sign-off.
 RC_DIR := build/rc_correlation
+OCCUPANCY_DIR := build/occupancy
 $(RC_DIR)/nets.csv: $(ROUTED).odb $(ROUTED).def $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/rc_correlation.tcl
 	@mkdir -p $(RC_DIR)
 	$(call layout,flow/rc_correlation.tcl,$(RC_DIR)/estimate.log,$(layout_variables) STEP=estimate \
@@ -259,8 +260,8 @@ $(RC_DIR)/nets.csv: $(ROUTED).odb $(ROUTED).def $(FUNC_SDC) $(SETUP) $(SETTINGS)
 	env $(layout_variables) STEP=extract IN=$(abspath $(ROUTED)) OUT=$(abspath $(RC_DIR)) \
 	  openroad -no_init -threads 4 -exit flow/rc_correlation.tcl > $(RC_DIR)/extract.log 2>&1 \
 	  || { grep -v "^read " $(RC_DIR)/extract.log | tail -30; exit 1; }
-rc-correlation: $(RC_DIR)/nets.csv
-	python3 scripts/rc_correlation.py $< --setup $(SETUP_DIR)/setup.json
+rc-correlation: $(RC_DIR)/nets.csv $(OCCUPANCY_DIR)/nets.csv
+	python3 scripts/rc_correlation.py $< --setup $(SETUP_DIR)/setup.json --neighbours $(OCCUPANCY_DIR)/nets.csv
 
 # Stage margins against the sign-off's setup slack at SS, timed in OpenROAD on its own SPEF
 SIGNOFF_SPEF := build/signoff/bchd/parasitics/SS.spef
@@ -280,14 +281,16 @@ stage-margins: $(MARGIN_DIR)/signoff_endpoints.csv
 .PHONY: rc-correlation stage-margins
 
 # Neighbours of the routed wires, by layer: the share of their sides with another shape one or two tracks away
-OCCUPANCY_DIR := build/occupancy
 $(OCCUPANCY_DIR)/segments.csv: $(ROUTED).def $(SETUP) flow/wire_segments.tcl
 	@mkdir -p $(OCCUPANCY_DIR)
 	env SETUP_TCL=$(abspath $(SETUP)) IN=$(abspath $(ROUTED)) OUT=$(abspath $@) \
 	  openroad -no_init -exit flow/wire_segments.tcl > $(OCCUPANCY_DIR)/segments.log 2>&1 \
 	  || { tail -20 $(OCCUPANCY_DIR)/segments.log; exit 1; }
-neighbour-occupancy: $(OCCUPANCY_DIR)/segments.csv
-	python3 scripts/neighbour_occupancy.py $< --json $(OCCUPANCY_DIR)/occupancy.json
+$(OCCUPANCY_DIR)/nets.csv: $(OCCUPANCY_DIR)/segments.csv scripts/neighbour_occupancy.py
+	python3 scripts/neighbour_occupancy.py $< --json $(OCCUPANCY_DIR)/occupancy.json --nets $@ \
+	  > $(OCCUPANCY_DIR)/table.txt || { cat $(OCCUPANCY_DIR)/table.txt; rm -f $@; exit 1; }
+neighbour-occupancy: $(OCCUPANCY_DIR)/nets.csv
+	@cat $(OCCUPANCY_DIR)/table.txt
 
 # The sign-off's DRC on further draws of its windows, each in a folder of its own, and the windows they cover
 DRC_SEEDS := 1 2 3 4 5 6 7 8

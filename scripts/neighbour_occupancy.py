@@ -50,7 +50,7 @@ def read_segments(path):
             coordinate, low, high = (y0, min(x0, x1), max(x0, x1)) if horizontal else (x0, min(y0, y1), max(y0, y1))
             lines[(layer, coordinate)].append((low, high))
             if row["type"] in ("signal", "clock"):
-                wires.append((layer, row["type"], coordinate, low, high))
+                wires.append((layer, row["type"], coordinate, low, high, row["net"]))
     if not wires:
         fail(f"{path}: no signal or clock wire")
     return lines, wires
@@ -94,12 +94,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("segments")
     parser.add_argument("--json", help="write the shares per layer and net type here")
+    parser.add_argument("--nets", help="write each net's routed length and its share of sides one track from another "
+                        "shape here, as CSV")
     args = parser.parse_args()
 
     raw, wires = read_segments(args.segments)
     lines = {key: merge(value) for key, value in raw.items()}
     totals = defaultdict(lambda: [0.0, 0.0, 0.0])
-    for layer, kind, coordinate, low, high in wires:
+    per_net = defaultdict(lambda: [0.0, 0.0])
+    for layer, kind, coordinate, low, high, net in wires:
         length = high - low
         if length <= 0:
             continue
@@ -111,6 +114,8 @@ def main():
             entry[0] += 2 * length
             entry[1] += sum(near)
             entry[2] += sum(max(0, b - a) for a, b in zip(near, next_near))
+        per_net[(net, kind)][0] += 2 * length
+        per_net[(net, kind)][1] += sum(near)
 
     result = {}
     print(f"{'layer':6s} {'nets':7s} {'length_um':>10s} {'one_track':>9s} {'two_tracks':>10s} {'farther':>8s}")
@@ -126,6 +131,12 @@ def main():
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(result, handle, indent=1)
+    if args.nets:
+        with open(args.nets, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["net", "type", "length_um", "one_track"])
+            for (net, kind), (sides, near) in sorted(per_net.items()):
+                writer.writerow([net, kind, f"{sides / 2000.0:.3f}", f"{near / sides:.4f}"])
 
 
 if __name__ == "__main__":

@@ -46,6 +46,11 @@ def read_nets(path):
             if row["source"] not in ("global_routing", "placement"):
                 raise Unreadable(f"{where}: unknown estimate source '{row['source']}'")
             net = {"name": row["net"], "type": row["type"], "source": row["source"]}
+            if "pins" in row:
+                try:
+                    net["pins"] = int(row["pins"])
+                except ValueError:
+                    raise Unreadable(f"{where}: pin count '{row['pins']}' is not a whole number") from None
             for column in COLUMNS[3:]:
                 net[column] = number(row[column], f"{where} {column}")
             net["lengths"] = {layer: net[f"{layer}_um"] for layer in LAYERS}
@@ -65,6 +70,46 @@ def layer_capacitance(path):
         return {layer: float(values[layer]["capacitance"]) for layer in LAYERS}
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise Unreadable(f"{path}: no layer capacitance ({error})") from None
+
+
+def read_neighbours(path):
+    """{net: share of its routed sides with a shape one track away}, from scripts/neighbour_occupancy.py --nets."""
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}") from None
+    shares = {}
+    with handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["net", "type", "length_um", "one_track"]:
+            raise Unreadable(f"{path}: unexpected header {reader.fieldnames}")
+        for row in reader:
+            share = number(row["one_track"], f"{path}:{reader.line_num} one_track")
+            if share > 1:
+                raise Unreadable(f"{path}:{reader.line_num}: share {share} above 1")
+            shares[row["net"]] = share
+    if not shares:
+        raise Unreadable(f"{path}: no nets")
+    return shares
+
+
+def best_scale(ratios, tolerance):
+    """Largest share of ratios that one common scale brings within the tolerance, and that scale."""
+    events = []
+    for value in ratios:
+        events.append(((1 - tolerance) / value, 0))
+        events.append(((1 + tolerance) / value, 1))
+    events.sort()
+    inside = best = 0
+    scale = 1.0
+    for position, end in events:
+        if end:
+            inside -= 1
+        else:
+            inside += 1
+            if inside > best:
+                best, scale = inside, position
+    return best / len(ratios), scale
 
 
 def percentile(values, share):
@@ -143,11 +188,14 @@ def main():
     parser.add_argument("--layer-tolerance", type=float, default=0.05)
     parser.add_argument("--judged-layer-share", type=float, default=0.01,
                         help="least share of the compared routed length for a layer to be judged")
+    parser.add_argument("--neighbours", help="CSV of scripts/neighbour_occupancy.py --nets on the same layout, "
+                        "to split the nets by how many of their sides have a neighbour one track away")
     arguments = parser.parse_args()
 
     try:
         nets = read_nets(arguments.nets)
         capacitance = layer_capacitance(arguments.setup) if arguments.setup else None
+        neighbours = read_neighbours(arguments.neighbours) if arguments.neighbours else None
     except Unreadable as error:
         print(f"rc: unreadable input, {error}")
         print("rc: FAIL")
@@ -182,6 +230,41 @@ def main():
           f"median {statistics.median(wire_ratios):.3f}")
     print(f"rc: placement estimate within {arguments.tolerance:.0%}: {placement_within:.1%}, "
           f"median {statistics.median(placement):.3f} (not judged)")
+
+    print(f"rc: compared nets: {sum(net['length'] for net in long_nets) / 1000:.1f} mm of wire, "
+          f"{sum(net['pin_ff'] for net in long_nets) / 1000:.1f} pF of pin load, "
+          f"{sum(net['estimate_wire_ff'] for net in long_nets) / 1000:.1f} pF estimated and "
+          f"{sum(net['extract_wire_ff'] for net in long_nets) / 1000:.1f} pF extracted wire capacitance")
+    share, scale = best_scale(ratios, arguments.tolerance)
+    print(f"rc: one common scale of {scale:.3f} on every estimate would bring {share:.1%} within "
+          f"{arguments.tolerance:.0%} (a prediction on this layout, not a run)")
+
+    # By kind of net
+    groups = []
+    if all("pins" in net for net in long_nets):
+        for name, low, high in (("signal, 2 pins", 2, 2), ("signal, 3 or 4 pins", 3, 4), ("signal, 5 to 8 pins", 5, 8),
+                                ("signal, 9 to 19 pins", 9, 19), ("signal, 20 pins or more", 20, math.inf)):
+            groups.append((name, [net for net in long_nets if net["type"] != "clock" and low <= net["pins"] <= high]))
+    groups.append(("clock", [net for net in long_nets if net["type"] == "clock"]))
+    if neighbours is not None:
+        unmatched = [net["name"] for net in long_nets if net["name"] not in neighbours]
+        if unmatched:
+            print(f"rc: unreadable input, {len(unmatched)} compared nets have no neighbour share "
+                  f"({', '.join(unmatched[:3])})")
+            print("rc: FAIL")
+            return 2
+        groups.append(("one track from a neighbour on under 1/5 of the sides",
+                       [net for net in long_nets if neighbours[net["name"]] < 0.2]))
+        groups.append(("one track from a neighbour on 1/5 of the sides or more",
+                       [net for net in long_nets if neighbours[net["name"]] >= 0.2]))
+    print(f"rc: {'nets':<56}{'count':>7}{'median':>8}{'within':>8}")
+    for name, members in groups:
+        if not members:
+            print(f"rc: {name:<56}{0:>7}{'-':>8}{'-':>8}")
+            continue
+        values = [ratio(net) for net in members]
+        print(f"rc: {name:<56}{len(members):>7}{statistics.median(values):>8.3f}"
+              f"{sum(abs(value - 1) <= arguments.tolerance for value in values) / len(values):>8.1%}")
 
     # By layer
     means = layer_means(long_nets, ratio)
