@@ -3,7 +3,7 @@ Runs 7 to 10: three attempts at the layer RC target
 
 The specification asks that the estimated capacitance of 90% of the nets longer than 20 um be within 10% of
 OpenRCX, and that the mean of every layer be within 5%. The first sign-off layout missed both (52.9% of the
-nets, layers 8% to 15% high). We made three attempts, each through the flow to a routed layout and measured
+nets, layers 8% to 15% high). Three attempts were made, each through the flow to a routed layout and measured
 with ``make rc-correlation`` against OpenRCX on the routed DEF. The best, runs 8 and 9, are now the flow. The
 first part of the target is still missed.
 
@@ -19,7 +19,7 @@ the sign-off layout of run 5) explain only part of that. Over all nets the globa
 the detailed route, but each of its wires is counted from gcell centre to gcell centre plus one gcell of
 0.57 um. For nets over 20 um the global length is 1.10 times the routed one at the median.
 
-The second cause is the neighbours. We measured them on the routed layout of run 5 with ``flow/wire_segments.tcl``
+The second cause is the neighbours. They were measured on the routed layout of run 5 with ``flow/wire_segments.tcl``
 (every straight wire and supply shape) and ``scripts/neighbour_occupancy.py`` (the share of each wire's
 sides with another shape one or two tracks away). The set-up assumed one side in four at minimum spacing and
 the rest one track away. Signal wires have far more neighbours than that.
@@ -171,7 +171,7 @@ Not checked
 -----------
 
 * Each attempt is one run. Run 9 differs from run 8 by 1.6 points, which is about what two runs of the same
-  settings could differ by; we did not repeat either.
+  settings could differ by; neither was repeated.
 * Run 9 reused the placement and clock tree of run 8. The final layout runs the whole flow with both changes.
 * Run 10's set-up was a scratch variant of ``flow/technology/make_setup.py`` and is not committed. Its shares
   came from run 8's layout, which differ from those of run 5 in the table above by at most 0.06.

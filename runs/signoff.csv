@@ -5,10 +5,10 @@ bchd,core_area_um2,19017.8
 bchd,die_area_um2,19630.5
 bchd,excepted_endpoints,0
 bchd,exceptions,4
-bchd,hold_slack_ns,0.00857
+bchd,hold_slack_ns,0.009053
 bchd,period_ns,1.176
-bchd,power_mw,52.3326
-bchd,setup_slack_ns,0.080577
+bchd,power_mw,52.3564
+bchd,setup_slack_ns,0.081068
 bchd,synth_cells,56543
 bchd,timed_endpoints,34073
-bchd,wire_length_um,505191
+bchd,wire_length_um,506203

@@ -1,11 +1,12 @@
 Stage margins against sign-off
 ==============================
 
-Each stage of the bchd flow repairs setup timing with a margin that stands for the error of its parasitic
-estimate: 50 ps at placement, 30 ps after the clock tree and 20 ps after global route. The specification
-(Technology set-up) asks that, among the 1,000 worst endpoints of each of these stages, none that meets its
-stage margin fails at sign-off, and that the median excess (stage slack less sign-off slack) stays under
-30 ps. On the current route all three stages pass.
+Each stage of the bchd flow is held to a setup margin: 70 ps at placement, which reports but does not repair
+setup, and 30 ps after the clock tree and 20 ps after global route, where repair works to them. The
+specification (Technology set-up) derives these margins, and asks that, among the 1,000 worst endpoints of each
+stage, none that meets its stage margin fails at sign-off, and that the median excess (stage slack less
+sign-off slack) stays under 30 ps. On the final layout (run 14, commit fe074fc, rebuilt from a clean checkout)
+all three stages pass.
 
 How it was run
 --------------
@@ -13,29 +14,29 @@ How it was run
 The stage slacks are the files that the flow writes at each stage (``build/layout/4_place_endpoints.csv``,
 ``5_cts_endpoints.csv`` and ``6_global_route_endpoints.csv``), each with the 1,000 worst setup endpoints at
 SS in the functional mode. Placement and the clock tree time on the placement estimate, global route on the
-estimate from its guides.
+estimate from its routes, both with the layout tool's forecast of OpenRCX from the kit's extraction rules.
 
 The sign-off's path reports list only the five worst paths of each clock, so ``make stage-margins`` times
 every endpoint itself with ``flow/signoff_endpoints.tcl``. That is an OpenROAD session on the routed DEF
 with the slow-corner libraries, the sign-off's SS SPEF and the functional constraints. The SPEF is read
 before the constraints, because the port delays count from the mean clock arrival that the constraints
-compute as they are read. The session gives the sign-off's setup slack at every one of the 17,041 endpoints
-to within 0.05 ps, the rounding of our file, on the earlier route and on the current one. The make target
+compute as they are read. The session gave the sign-off's setup slack at every one of the 17,041 endpoints
+to within 0.05 ps, the rounding of the file, when it was checked on run 5. The make target
 refuses to run when the sign-off's SPEF is older than the routed DEF. ``scripts/stage_margins.py`` then
 pairs the endpoints by pin name. The whole run takes about 60 s with four threads.
 
-The router's own timer was tried first, on the same database and SPEF, and does not reproduce sign-off. It
-agrees to 0.2 ps at 87% of the register endpoints, but some paths come out up to 14 ps slower (on one of them
-an ``OAI322xp33`` arc alone is 8 ps slower), and 55 of the 97 output ports are about 24 ps worse. Among the
-sign-off's 1,000 worst endpoints it reads up to 9.7 ps low. The sign-off figures here therefore come from
+On run 5 the router's own timer was tried first, on the same database and SPEF, and it did not reproduce
+sign-off. It agreed to 0.2 ps at 87% of the register endpoints, but some paths came out up to 14 ps slower (on
+one of them an ``OAI322xp33`` arc alone was 8 ps slower), and 55 of the 97 output ports were about 24 ps worse.
+Among the sign-off's 1,000 worst endpoints it read up to 9.7 ps low. The sign-off figures here therefore come from
 OpenROAD.
 
 Results
 -------
 
-The worst setup slack at sign-off is +58.4 ps (``u_erasure_locator.stage_inverse[1][2]$_DFF_P_/D``).
+The worst setup slack at sign-off is +81.1 ps (``u_erasure_locator.stage_inverse[1][8]$_DFF_P_/D``).
 
-.. list-table:: Excess of stage slack over sign-off slack, ps
+.. list-table:: Excess of stage slack over sign-off slack, ps, run 14
    :header-rows: 1
 
    * - Stage
@@ -48,73 +49,83 @@ The worst setup slack at sign-off is +58.4 ps (``u_erasure_locator.stage_inverse
      - Largest excess
      - Verdict
    * - Placement
-     - 50
+     - 70
      - 1,000
-     - 1,000
+     - 998
      - 0
-     - 19.4
-     - 56.1
-     - 104.3
+     - +19.1
+     - +67.4
+     - +102.2
      - PASS
    * - Clock tree
      - 30
      - 1,000
      - 1,000
      - 0
-     - 1.6
-     - 33.0
-     - 65.4
+     - -49.2
+     - -19.8
+     - +24.7
      - PASS
    * - Global route
      - 20
      - 1,000
      - 1,000
      - 0
-     - -46.1
-     - -26.2
-     - 7.5
+     - -28.0
+     - -13.3
+     - +7.6
      - PASS
    * - Detailed route (not judged)
      - 0
      - 1,000
      - 1,000
      - 0
-     - -19.0
-     - -11.6
-     - -1.3
+     - -16.4
+     - -9.6
+     - -5.0
      -
 
 Verdict: PASS. Every endpoint of the three stages was found at sign-off.
 
-The earlier route, made before the global route was run again, gave the same picture.
-
-.. list-table:: Median excess, ps
+.. list-table:: Median excess, ps, by run
    :header-rows: 1
 
    * - Stage
-     - Earlier route
-     - Current route
+     - Run 5
+     - Run 11 (tree margin 20)
+     - Run 12
+     - Run 14 (final)
    * - Placement
-     - 22.2
-     - 19.4
+     - +19.4
+     - +47.4
+     - +20.1
+     - +19.1
    * - Clock tree
-     - 3.8
-     - 1.6
+     - +1.6
+     - -31.4
+     - -48.4
+     - -49.2
    * - Global route
-     - -47.0
      - -46.1
+     - -37.6
+     - -26.7
+     - -28.0
    * - Worst sign-off slack
-     - +56.5
      - +58.4
+     - +50.9
+     - +80.6
+     - +81.1
 
-Placement is the closest to the limit. Its excess includes whatever the clock-tree and global-route repairs
-later gained on those endpoints. The placement estimate also reads low (the median net is 5% under OpenRCX in
-total capacitance), which makes placement optimistic.
+Global route, the last stage that repairs, is now 28 ps pessimistic at the median instead of 46, because its
+estimate puts the median net 1.1% above OpenRCX instead of 9% (see the layer RC record). The rest is mostly the
+layout tool's timer. The tree stage reads 48 ps pessimistic: it times on the placement estimate with the
+forecast, which prices long unrouted nets high, and the global-route stage later resizes many of its worst
+paths. Placement reads 20 ps optimistic, since its clocks are ideal and its endpoints are lifted by the later
+repairs. Run 11, with a tree margin of 20 ps, lifted fewer of them, and its placement median of 47.4 ps broke
+the target, so the margin went back to 30 ps. Note that the signed median is judged: the clock-tree and
+global-route stages are more than 30 ps and 20 ps away from sign-off at the median, on the safe side.
 
-Global route is pessimistic by 46 ps at the median. Its estimate puts the median net 9% above OpenRCX (see
-the layer RC correlation record), so the repair at that stage works against delays that the routed layout
-does not have. That costs area and power, not timing. The detailed-route row uses the router's own
-extraction and timer, which together read 19 ps pessimistic at the median.
+Where the cell area grows is in the repair-area record.
 
 Checks of the script
 --------------------
@@ -128,11 +139,11 @@ that endpoint. The make target stopped on a SPEF dated before the routed DEF.
 Not checked
 -----------
 
-* No endpoint fails at sign-off at all, so the first half of the target holds trivially on this layout. It
-  will only bite once the sign-off slack comes close to zero.
+* No endpoint fails at sign-off at all (worst +81.1 ps), so the first half of the target holds trivially on this
+  layout. It will only bite once the sign-off slack comes close to zero.
 * Setup at SS in the functional mode only. Hold, the fast and typical corners and the shift mode are not
   compared.
-* The sign-off slack is our own run on the sign-off's SPEF, not the sign-off's reports, which do not list
+* The sign-off slack is the project's own run on the sign-off's SPEF, not the sign-off's reports, which do not list
   enough endpoints.
 * The stage slacks come from the router's timer, which differs from sign-off's by -14 to +5 ps on register
   endpoints with the same parasitics, so part of every excess is the timer and not the estimate.
