@@ -1,0 +1,155 @@
+Luoyang-BCHD integration notes
+==============================
+
+The controller places four copies of ``bchd``, one for each NAND channel, as hard blocks. These notes give what
+the top needs from each copy: outline, pins, supplies, clocks, resets, budgets, scan and power, and the items
+still open. The views come from ``make handoff`` (see the README) and the figures from the sign-off of run 14 in
+the run table (commit fe074fc), unless a line names another run. Ports, streams and registers are in the Luoyang-BCHD
+interface, and the budgets and their derivation in the Luoyang-BCHD specification.
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 171.072 x 114.75 um (19,630.5 um2), with its origin at the lower left corner. Its
+core sits four rows (1.08 um) inside the edge, and the pins stand in that margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - ``s_axis_*``, ``scan_in[7:0]``, ``scan_en``, ``test_mode``
+   * - East
+     - M4
+     - ``m_axis_*``, ``scan_out[7:0]``
+   * - North
+     - M5
+     - ``s_axil_*``, ``irq``, ``rst_n``, ``s_axil_aresetn``, ``clk`` at x = 85.548 um and ``s_axil_aclk`` at
+       x = 93.516 um
+   * - South
+     - none
+     - the slot SRAMs stand along this edge
+
+Place each copy with ``place_macro`` on the top's placement grid. Any of R0, MY, MX and R180 can be used:
+``make check-views`` places one copy in each, in a 2 x 2 array with 20 um channels, and finds every pin of
+every copy on its edge and layer and on the top's tracks. MY mirrors the block about its vertical axis, so its input stream then
+enters on the east edge and its output leaves on the west. MX and R180 turn the register interface and the
+clocks to the south edge. ``place_macro`` puts a mirrored copy's tracks back on the top's tracks.
+
+The abstract obstructs M1 to M8 over the whole outline. The top routes no signal over the block, and on M9
+only its supply straps, as below. Keep the top's standard cells at least 2 um from the west, east and north
+edges, as a halo, so that its router can reach the pins on their layers. The south edge has no pin and needs no
+halo beyond the top's own spacing rules. The view check leaves 20 um channels between the copies, and finds every
+pin of every copy on its edge, on its layer and on a routing track of the top.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9 only: 28 straps each, 1.2 um wide, running from y = 1.071 um to
+y = 113.71 um. In R0 the ``VDD`` straps are centred at x = 5.58 + 6k um and the ``VSS`` straps at
+x = 2.58 + 6k um, for k = 0 to 27. The top's M9 straps over each copy must lie on these, at the same 6.0 um
+pitch for each rail, and join the block by overlap on M9. Under MY the centres move to x = 171.072 - x.
+
+The specification allows 2% static IR drop on each rail, and the drops of the block and the controller's grid
+add. With ideal supplies at its M9 pins the block drops 1.32% (9.2 mV) on ``VDD`` and 0.86% (6.0 mV) on
+``VSS``, both worst at the 64x28 erasure-list macro in the south-west corner. The controller's grid, up to
+the block's pins, may therefore drop at most 0.68% (4.8 mV) on ``VDD`` and 1.14% (8.0 mV) on ``VSS``. These
+figures take each 256x34 at 1.5 mW and the 64x28 at 0.5 mW, as the specification states.
+
+Clocks
+------
+
+``s_axil_aclk`` must be ``clk`` divided by two, with its rising edges aligned with every other rising edge of
+``clk`` at the block's pins. The two pins must be within 20 ps of each other, in both directions and at every
+corner. The block is signed off with that skew in the uncertainty of the paths between the two clocks, and
+those paths are internal, so the timing models cannot show them. The top has to check the 20 ps in its own
+clock tree.
+
+The timing models carry the insertion delays, and the port budgets count from the mean clock arrival at the
+block's port registers. For balancing, the sign-off gives these mean arrivals from the clock pins:
+
+.. list-table:: Mean clock arrival at the port registers, ps
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``s_axil_aclk``
+   * - SS
+     - 186.7
+     - 174.7
+   * - TT
+     - 137.4
+     - 128.2
+   * - FF
+     - 110.5
+     - 101.4
+
+The skew among the port registers of one clock is at most 16.0 ps (``clk``, SS) and 1.4 ps
+(``s_axil_aclk``, FF).
+
+Resets
+------
+
+``rst_n`` and ``s_axil_aresetn`` are synchronous and active low, each on its own clock, so both clocks must run
+while a reset is asserted. Each works alone. The Luoyang-BCHD interface, section Clocks and resets, gives what
+each does at the ports.
+
+Port budgets
+------------
+
+Every port is timed against the specification's external delay, counted from the mean clock arrival above:
+470 ps on the input stream and ``s_axis_tready``, 645 ps on the output stream and ``m_axis_tready``, 1,060 ps
+on the register interface and ``irq``, and 40% of the period on the resets and test ports in the functional
+mode. The top's logic and wires outside a copy must fit inside these, with each input driven as a BUFx4 would
+drive it and each output loaded with at most 10 fF. The timing models give the block's own side of each port
+at SS, TT and FF. Read ``bchd_SS.lib``, ``bchd_TT.lib`` or ``bchd_FF.lib`` for the latest arrivals and the
+matching ``_min.lib`` for the earliest, since a model holds only one clock-to-output for each arc. The models
+carry the block's derates already. At SS and FF, ``make check-views`` found every port's setup and hold slack
+at the top within 2.7 ps of the block's own timing of the same port, over 3,120 checks a corner.
+
+Scan
+----
+
+There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, each on one clock. Chains 0 to 5 hold 1,146
+flops and chain 6 holds 1,143, all on ``clk``. Chain 7 holds the 257 ``s_axil_aclk`` flops. For shift,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` keeps the SRAMs disabled, so
+their contents survive a scan test. Every scan flop has only an inverted output, so the data inverts at each
+flop along a chain. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
+
+Power
+-----
+
+On the testbench's sustained workload at TT, the block takes 52.3 mW. The standard cells take 18.1 mW of it, of
+which 7.7 mW are flops and 2.5 mW the clock trees. The SRAMs take 34.3 mW: 21.8 mW from their Liberty views and
+12.5 mW that the specification adds for them. The SRAM views are typical only, so the SRAM power, the IR drop
+that follows from it and every timing path through an SRAM are estimates. The sign-off times those paths with a
+10% derate at every corner.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - What it means for the top
+   * - Layer RC correlation
+     - The block's timing is signed off on OpenRCX extraction, and the views' SPEF equals the sign-off's net
+       by net, so the views are not affected. The technology set-up's estimates reach 82.5% of the long nets
+       within 10% of OpenRCX against 90%. Blocks that take the set-up should expect that, and leave margin at
+       global route. The block is not signed off while this item is open.
+   * - Hold at FF
+     - The block meets hold by 9.1 ps at FF, on a scan-path hop inside it. Flat timing at a top has read a few
+       ps worse hold inside blocks than the blocks alone, so the top should time hold flat, or at least keep
+       its pin skew within the 20 ps that the block was signed off with.
+   * - SRAM views
+     - Typical-only views: SRAM timing and power are estimates, as above.
+   * - DRC
+     - The sign-off's DRC judges sampled windows of the die. Nine draws on the final layout covered 164 of the
+       216 windows with no judged marker. The other 52, most of them over the slot SRAMs on the south edge,
+       have not been judged, so the top's full-chip DRC is the first to see them.
