@@ -150,13 +150,48 @@ decoded errors-only (f = 0) and its status has ``erasure_overflow`` set. When ``
 is ignored. ``CTRL.ERASURE_EN`` is sampled when the first beat of a codeword is accepted, so a change takes
 effect from the next codeword.
 
-``s_axis_tready`` is low while ``rst_n`` is low and while all eight codeword slots are in use. It can also drop
-for a few cycles after beats with erasure flags, while their positions are written to the erasure list (three
-cycles in a row have been seen), and for up to five cycles after a frame of one to three beats, while that
-frame's slot claim settles. Otherwise a new codeword can start in the cycle after the previous one's last beat,
-and four codewords (a 4 KiB page) land at one beat per cycle while slots are free. The testbench holds landing
-to this: with at most six codewords in flight, no flagged beat in the last 64 cycles and no frame under four
-beats in the last 16, every offered beat is taken.
+``s_axis_tready`` is low while ``rst_n`` is low, and it can stay low while all eight codeword slots are in use.
+Seen from the ports, a codeword holds its slot from its first input beat until its last output beat. Landing
+gets the slot back earlier, once the correction stage has read the last data word, and the last output beat
+comes at least 42 cycles after that at LANES = 8, because the Chien search still has the 336 parity positions to
+pass. Otherwise a new codeword can start in the cycle after the previous one's last beat, and four codewords (a
+4 KiB page) land at one beat per cycle.
+
+With a slot free, ``s_axis_tready`` drops only for two reasons:
+
+* A beat that can open a codeword is taken only when no earlier slot claim is still on its way. After a frame of
+  one to three beats the next beat may already be in before that frame's claim has gone through, and no further
+  opening beat is taken until both claims have.
+* The positions of flagged beats wait in a queue of four beats and are written to the erasure list at up to two a
+  cycle. A beat with 15 or 16 counted flags takes eight cycles, and each read of the erasure locator that meets a
+  pending write costs one more. The locator reads at most eight list words for a codeword, every other cycle.
+  While the queue is full the beat FIFO does not move, and ``s_axis_tready`` drops once the FIFO holds three
+  beats. If the last beat taken closed a frame, it also stays low until no opening beat is left in the FIFO, so
+  short frames behind a full queue give the longest drops.
+
+A drop is a run of consecutive low cycles. Every low cycle with a slot free lies at most 5 cycles after the last
+beat of a frame of one to three beats or at most 41 cycles after a flagged beat, which here means any beat with a
+bit of ``s_axis_tuser`` set, whether landing counts the flag or not. The longest drop depends on what came before
+it.
+
+.. list-table:: Longest drop of ``s_axis_tready`` with a slot free
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Beats taken before the low cycle
+     - Longest drop
+   * - No flagged beat in the last 41 cycles
+     - 5 cycles
+   * - A flagged beat in the last 41 cycles, and every frame that ended in that time had 267 beats or more
+     - 12 cycles
+   * - A flagged beat and the end of a frame under 267 beats, both in the last 41 cycles
+     - 39 cycles
+
+For example, two one-beat frames in a row hold ``s_axis_tready`` low for the five cycles after the second. In a
+stream of whole codewords, a closing beat with 15 flags followed by flagged beats of the next codeword drops it
+for four cycles, and for twelve when the locator reads a 15-erasure list meanwhile. The 39 cycles take a burst
+of short frames, most of them with 15 flags or more, such as only a faulty source sends. The testbench checks
+every low cycle of every run against these bounds.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -379,3 +414,8 @@ Test
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. In scan shift both are 1 and both clocks run
 at 100 MHz. ``test_mode`` keeps the SRAM macros disabled, so their contents survive a scan test. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]`` and holds flip-flops of one clock only.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the logic runs as in functional operation, but no SRAM is read or
+written. A codeword that lands then is not stored: its slot keeps the data words and the erasure list of the
+codeword that held it before. When ``test_mode`` returns to 0 with the codeword's last beat, the codeword is
+then decoded from those earlier contents, since no stage reads a slot before its last beat has landed.
