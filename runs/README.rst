@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each layout run that decided something. Slack is at SS in the functional mode, in ps; hold is
-at FF once a clock tree exists. Area is the standard-cell area with scan, without macros.
+at FF once a clock tree exists. Area is the standard-cell area with scan, without macros. From run 12 on, overflow counts
+the gcell edges short of tracks, since global routing ends some tracks over its adjusted capacity but within the
+physical tracks (record of runs 11 to 15).
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +80,93 @@ at FF once a clock tree exists. Area is the standard-cell area with scan, withou
      - 0
      - 8,730
      - run03
+   * - 7
+     - frozen RTL, commit 2e48c9f
+     - routed
+     - +70.8
+     - 0
+     - +9.0
+     - not recorded
+     - not run
+     - 8,747
+     - run04
+   * - 8
+     - frozen RTL, forecast estimates
+     - routed
+     - +95.4
+     - 0
+     - +8.3
+     - not recorded
+     - not run
+     - 8,600
+     - run04
+   * - 9
+     - frozen RTL, M6 and M7 adjusted
+     - routed
+     - +83.4
+     - 0
+     - +9.0
+     - not recorded
+     - not run
+     - 8,599
+     - run04
+   * - 10
+     - frozen RTL, measured layer values
+     - routed
+     - +72.8
+     - 0
+     - +7.1
+     - not recorded
+     - not run
+     - 8,745
+     - run04
+   * - 11
+     - frozen RTL, commit 76cacf8
+     - routed, GDS, sign-off
+     - +50.9
+     - 0
+     - +6.7
+     - not recorded
+     - 0
+     - 8,509
+     - run05
+   * - 12
+     - frozen RTL, commit a3ba067
+     - routed, GDS, sign-off
+     - +80.6
+     - 0
+     - +8.6
+     - 0 short
+     - 1 (seed 1)
+     - 8,540
+     - run05
+   * - 13
+     - frozen RTL, commit 1eb3cf2
+     - sign-off failed (slew)
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - not run
+     - not judged
+     - run05
+   * - 14
+     - frozen RTL, commit fe074fc
+     - clean make signoff
+     - +81.1
+     - 0
+     - +9.1
+     - 0 short
+     - 0
+     - 8,540
+     - run05
+   * - 15
+     - frozen RTL, commit 07b0620
+     - clean make signoff, release check
+     - +81.1
+     - 0
+     - +9.1
+     - 0 short
+     - 0
+     - 8,540
+     - run05
