@@ -58,3 +58,23 @@ endef
 
 space := $(empty) $(empty)
 comma := ,
+
+# The layout tool's forecast under each extraction engine it can follow, against the same OpenRCX extraction
+EXTRACTION_VERSIONS := main f48ff27f e6c046fa 164eeb49 79f63564
+VERSIONS_DIR := build/rc_versions
+rc-versions: build/rc_correlation/nets.csv
+	@mkdir -p $(VERSIONS_DIR)
+	@for version in $(EXTRACTION_VERSIONS); do \
+	  mkdir -p $(VERSIONS_DIR)/$$version; \
+	  env LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACTION_VERSION=$$version $(layout_variables) STEP=estimate \
+	    IN=$(abspath $(ROUTED)) OUT=$(abspath $(VERSIONS_DIR))/$$version $(LAYOUT) -exit flow/rc_correlation.tcl \
+	    > $(VERSIONS_DIR)/$$version/estimate.log 2>&1 || { tail -20 $(VERSIONS_DIR)/$$version/estimate.log; exit 1; }; \
+	  python3 scripts/join_extraction.py $(VERSIONS_DIR)/$$version/estimate.csv $(RC_DIR)/nets.csv \
+	    --out $(VERSIONS_DIR)/$$version/nets.csv || exit 1; \
+	  python3 scripts/rc_correlation.py $(VERSIONS_DIR)/$$version/nets.csv --setup $(SETUP_DIR)/setup.json \
+	    > $(VERSIONS_DIR)/$$version/summary.txt; test $$? -le 1 || { cat $(VERSIONS_DIR)/$$version/summary.txt; exit 1; }; \
+	  echo "$$version: $$(grep -h "total capacitance within\|wire capacitance alone" $(VERSIONS_DIR)/$$version/summary.txt \
+	    | sed 's/^rc: //' | paste -sd ' ')"; \
+	done
+
+.PHONY: rc-versions
