@@ -253,7 +253,7 @@ ci-layout:
 # and the extraction runs in OpenROAD on the routed DEF, as at sign-off.
 RC_DIR := build/rc_correlation
 OCCUPANCY_DIR := build/occupancy
-$(RC_DIR)/nets.csv: $(ROUTED).odb $(ROUTED).def $(FUNC_SDC) $(SETUP) $(SETTINGS) flow/rc_correlation.tcl
+$(RC_DIR)/nets.csv: $(ROUTED).odb $(ROUTED).def $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/rc_correlation.tcl
 	@mkdir -p $(RC_DIR)
 	$(call layout,flow/rc_correlation.tcl,$(RC_DIR)/estimate.log,$(layout_variables) STEP=estimate \
 	  IN=$(abspath $(ROUTED)) OUT=$(abspath $(RC_DIR)))
@@ -262,6 +262,19 @@ $(RC_DIR)/nets.csv: $(ROUTED).odb $(ROUTED).def $(FUNC_SDC) $(SETUP) $(SETTINGS)
 	  || { grep -v "^read " $(RC_DIR)/extract.log | tail -30; exit 1; }
 rc-correlation: $(RC_DIR)/nets.csv $(OCCUPANCY_DIR)/nets.csv
 	python3 scripts/rc_correlation.py $< --setup $(SETUP_DIR)/setup.json --neighbours $(OCCUPANCY_DIR)/nets.csv
+
+# Where the estimate departs from OpenRCX: global-route usage along the guides against the routed neighbours,
+# and each net's error split into its length-and-layer and per-length factors
+FACTORS_DIR := build/rc_factors
+$(FACTORS_DIR)/guides.csv: $(ROUTED).odb $(SETUP) flow/rc_factors.tcl
+	@mkdir -p $(FACTORS_DIR)
+	$(call layout,flow/rc_factors.tcl,$(FACTORS_DIR)/factors.log,SETUP_TCL=$(abspath $(SETUP)) \
+	  IN=$(abspath $(ROUTED)) OUT=$(abspath $(FACTORS_DIR)))
+rc-factors: $(RC_DIR)/nets.csv $(OCCUPANCY_DIR)/nets.csv $(FACTORS_DIR)/guides.csv
+	python3 scripts/rc_factors.py $(RC_DIR)/nets.csv --neighbours $(OCCUPANCY_DIR)/nets.csv \
+	  --guides $(FACTORS_DIR)/guides.csv --wire-length $(FACTORS_DIR)/wire_length.txt
+
+.PHONY: rc-factors
 
 # Stage margins against the sign-off's setup slack at SS, timed in OpenROAD on its own SPEF
 SIGNOFF_SPEF := build/signoff/bchd/parasitics/SS.spef

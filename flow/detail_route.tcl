@@ -24,7 +24,7 @@ set_dont_use $dont_use_cells
 set drc_report $::env(OUT)_drc.rpt
 for {set call 1} {$call <= $route_calls} {incr call} {
   detailed_route -output_drc $drc_report -verbose 1 -bottom_routing_layer [lindex $detail_route_layers 0] \
-    -top_routing_layer [lindex $detail_route_layers 1]
+    -top_routing_layer [lindex $detail_route_layers 1] {*}$detail_route_options
   set channel [open $drc_report]
   set left [regexp -all -line {^violation type:} [read $channel]]
   close $channel

@@ -29,13 +29,13 @@ global_route -congestion_report_file $::env(OUT)_congestion_first.rpt -verbose
 # Repair on the routes
 estimate_parasitics -global_routing
 report_corners {slow fast}
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Limits of the scan_en and test_mode trees, which carry constants in both modes
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $route_slew_margin
 read_sdc $::env(SDC)
 detailed_placement
 check_placement
@@ -49,7 +49,7 @@ global_route -congestion_report_file $::env(OUT)_congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $route_slew_margin
 read_sdc $::env(SDC)
 detailed_placement
 check_placement

@@ -30,7 +30,12 @@ set signal_layers {M1 M7}
 set detail_route_layers {M2 M7}
 set supply_layers {M8 M9}
 set route_calls 3
+set detail_route_options {}
 set route_layer_adjustments {M6 0.25 M7 0.25}
+# Limits are repaired at global route with a tenth of each slew limit in hand, because the detailed router,
+# routing without timing, can lay a long net on other layers than its guides (run 16: a 100 um net that the
+# global route had on M3, M5 and M7 went all on M5 and reached 0.211 ns of the 0.2 ns limit at SS).
+set route_slew_margin 10
 
 # Scan
 set scan_chains 8
