@@ -25,6 +25,8 @@ ROUTED := $(LAYOUT_DIR)/7_route
 FINAL := $(ROUTED)
 GDS := $(LAYOUT_DIR)/bchd.gds
 VIEWS_DIR := build/views
+USAGE_CORRECTION := flow/technology/usage_correction.csv scripts/usage_correction.py scripts/rc_factors.py \
+  scripts/rc_correlation.py
 
 .PHONY: setup synth floorplan scan power-grid place cts global-route route gds picture-routed doc-images views signoff \
   check-flow check-layout picture equivalence ci-flow FORCE
@@ -98,7 +100,7 @@ $(CTS).odb: $(STAMPS)/cts.sum
 cts: $(CTS).odb
 
 # Global route and repair on its estimates
-$(eval $(call content,global_route,$(CTS).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/global_route.tcl flow/reports.tcl))
+$(eval $(call content,global_route,$(CTS).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/global_route.tcl flow/reports.tcl $(USAGE_CORRECTION)))
 $(GLOBAL_ROUTE).odb: $(STAMPS)/global_route.sum
 	$(call layout,flow/global_route.tcl,$(GLOBAL_ROUTE).log,$(layout_variables) \
 	  IN=$(abspath $(CTS)) OUT=$(abspath $(GLOBAL_ROUTE)))
@@ -253,7 +255,8 @@ ci-layout:
 # and the extraction runs in OpenROAD on the routed DEF, as at sign-off.
 RC_DIR := build/rc_correlation
 OCCUPANCY_DIR := build/occupancy
-$(RC_DIR)/nets.csv: $(ROUTED).odb $(ROUTED).def $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/rc_correlation.tcl
+$(RC_DIR)/nets.csv: $(ROUTED).odb $(ROUTED).def $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/rc_correlation.tcl \
+  $(USAGE_CORRECTION)
 	@mkdir -p $(RC_DIR)
 	$(call layout,flow/rc_correlation.tcl,$(RC_DIR)/estimate.log,$(layout_variables) STEP=estimate \
 	  IN=$(abspath $(ROUTED)) OUT=$(abspath $(RC_DIR)))
@@ -266,7 +269,7 @@ rc-correlation: $(RC_DIR)/nets.csv $(OCCUPANCY_DIR)/nets.csv
 # Where the estimate departs from OpenRCX: global-route usage along the guides against the routed neighbours,
 # and each net's error split into its length-and-layer and per-length factors
 FACTORS_DIR := build/rc_factors
-$(FACTORS_DIR)/guides.csv: $(ROUTED).odb $(SETUP) flow/rc_factors.tcl
+$(FACTORS_DIR)/guides.csv: $(ROUTED).odb $(SETUP) $(SETTINGS) flow/rc_factors.tcl
 	@mkdir -p $(FACTORS_DIR)
 	$(call layout,flow/rc_factors.tcl,$(FACTORS_DIR)/factors.log,SETUP_TCL=$(abspath $(SETUP)) \
 	  IN=$(abspath $(ROUTED)) OUT=$(abspath $(FACTORS_DIR)))
@@ -274,7 +277,13 @@ rc-factors: $(RC_DIR)/nets.csv $(OCCUPANCY_DIR)/nets.csv $(FACTORS_DIR)/guides.c
 	python3 scripts/rc_factors.py $(RC_DIR)/nets.csv --neighbours $(OCCUPANCY_DIR)/nets.csv \
 	  --guides $(FACTORS_DIR)/guides.csv --wire-length $(FACTORS_DIR)/wire_length.txt
 
-.PHONY: rc-factors
+# Values of the usage correction fitted on the current layout. The committed ones in flow/technology came from
+# run 17 (commit 274a8ae), whose estimate had no correction.
+usage-correction-fit: $(RC_DIR)/nets.csv $(FACTORS_DIR)/guides.csv
+	python3 scripts/usage_correction.py fit $(RC_DIR)/nets.csv --guides $(FACTORS_DIR)/guides.csv \
+	  --source "$(or $(FIT_SOURCE),the current layout)" --out build/usage_correction.csv
+
+.PHONY: rc-factors usage-correction-fit
 
 # Stage margins against the sign-off's setup slack at SS, timed in OpenROAD on its own SPEF
 SIGNOFF_SPEF := build/signoff/bchd/parasitics/SS.spef

@@ -26,8 +26,8 @@ foreach {layer share} $route_layer_adjustments {
 }
 global_route -congestion_report_file $::env(OUT)_congestion_first.rpt -verbose
 
-# Repair on the routes
-estimate_parasitics -global_routing
+# Repair on the routes, with the estimate corrected for the usage along each net's guides
+estimate_global_routes $::env(OUT)_estimate {slow fast}
 report_corners {slow fast}
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
@@ -47,7 +47,7 @@ global_route -congestion_report_file $::env(OUT)_congestion.rpt -verbose
 # The new routes can stretch a net past its slew limit, most often that of a hold buffer outside a channel
 # driving a macro pin inside it, so the limits are repaired once more on them and the touched nets rerouted.
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_global_routes $::env(OUT)_estimate {slow fast}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $route_slew_margin
 read_sdc $::env(SDC)
@@ -59,7 +59,7 @@ write_db $::env(OUT).odb
 write_def $::env(OUT).def
 
 # Routed estimates
-estimate_parasitics -global_routing
+estimate_global_routes $::env(OUT)_estimate {slow fast}
 set report $::env(OUT)_timing.rpt
 report_design_area > $report
 report_clock_skew >> $report

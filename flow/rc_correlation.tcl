@@ -69,7 +69,15 @@ if {$step eq "estimate"} {
     dict set nets [$db_net getName] [list $net $db_net]
   }
 
+  # The global-route estimate as the stage corrects it, and without the correction for its fit
   estimate_parasitics -$source
+  set uncorrected {}
+  dict for {name pair} $nets {
+    dict set uncorrected $name [sta::Net_wire_capacitance [lindex $pair 0] $scene max]
+  }
+  if {$source eq "global_routing"} {
+    estimate_global_routes $out/estimate {}
+  }
   set estimate {}
   dict for {name pair} $nets {
     lassign $pair net
@@ -85,7 +93,7 @@ if {$step eq "estimate"} {
   set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
   set channel [open $out/estimate.csv w]
   puts $channel [join [concat net type pins source pin_ff estimate_wire_ff placement_wire_ff \
-    [lmap layer $layers { set layer ${layer}_um }]] ,]
+    [lmap layer $layers { set layer ${layer}_um }] uncorrected_wire_ff] ,]
   dict for {name pair} $nets {
     set db_net [lindex $pair 1]
     set lengths [layer_lengths $db_net $dbu]
@@ -96,6 +104,7 @@ if {$step eq "estimate"} {
     foreach layer $layers {
       lappend row [format %.3f [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]]
     }
+    lappend row [format %.4f [expr {[dict get $uncorrected $name] * 1e15}]]
     puts $channel [join $row ,]
   }
   close $channel

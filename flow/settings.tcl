@@ -73,6 +73,78 @@ proc read_layer_rc {} {
   }
 }
 
+# Usage correction of the global-route estimate. Each signal net's wire capacitance is scaled by the usage
+# over capacity of the gcells under its guides, by layer, and by its pin count and span, with the values that
+# scripts/usage_correction.py fitted on an earlier routed layout. The routed neighbours that the estimate
+# cannot know follow that usage (Spearman 0.79 on run 16).
+set flow_dir [file dirname [file normalize [info script]]]
+set usage_correction [file join $flow_dir technology usage_correction.csv]
+
+# Usage and capacity of the gcells under each guide, summed by net and layer
+proc write_guide_usage {path types} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "no gcell grid, so no global-route usage"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $path w]
+  puts $channel "net,layer,guides,gcells,extent_um,usage,capacity"
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni $types} continue
+    incr nets
+    set sums {}
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set box [$guide getBox]
+      set extent [expr {[$layer getDirection] eq "HORIZONTAL" ? [$box dx] : [$box dy]}]
+      set usage 0.0
+      set capacity 0.0
+      set gcells 0
+      for {set x [$grid getXIdx [expr {[$box xMin] + 1}]]} {$x <= [$grid getXIdx [expr {[$box xMax] - 1}]]} {incr x} {
+        for {set y [$grid getYIdx [expr {[$box yMin] + 1}]]} {$y <= [$grid getYIdx [expr {[$box yMax] - 1}]]} \
+          {incr y} {
+          set usage [expr {$usage + [$grid getUsage $layer $x $y]}]
+          set capacity [expr {$capacity + [$grid getCapacity $layer $x $y]}]
+          incr gcells
+        }
+      }
+      set name [$layer getName]
+      if {![dict exists $sums $name]} {
+        dict set sums $name {0 0 0 0.0 0.0}
+      }
+      lassign [dict get $sums $name] count cells length used room
+      dict set sums $name [list [incr count] [expr {$cells + $gcells}] [expr {$length + $extent}] \
+        [expr {$used + $usage}] [expr {$room + $capacity}]]
+    }
+    dict for {name sum} $sums {
+      lassign $sum count cells length used room
+      puts $channel [join [list [$net getName] $name $count $cells [format %.3f [expr {$length / double($dbu)}]] \
+        $used $room] ,]
+    }
+  }
+  close $channel
+  return $nets
+}
+
+# Global-route estimate with the usage correction, read back for each corner, or once where none is defined
+proc estimate_global_routes {prefix corners} {
+  global flow_dir usage_correction
+  estimate_parasitics -global_routing -spef_file $prefix.spef
+  write_guide_usage ${prefix}_guides.csv SIGNAL
+  set files [expr {[llength $corners] ? [lmap corner $corners { set corner ${prefix}_$corner }] : [list $prefix]}]
+  foreach file $files corner [expr {[llength $corners] ? $corners : {{}}}] {
+    puts [exec python3 [file join $flow_dir .. scripts usage_correction.py] apply $usage_correction \
+      --guides ${prefix}_guides.csv $file.spef ${file}_corrected.spef]
+    if {$corner eq ""} {
+      read_spef ${file}_corrected.spef
+    } else {
+      read_spef -corner $corner ${file}_corrected.spef
+    }
+  }
+}
+
 # Options that only the layout tool has
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
