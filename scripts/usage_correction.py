@@ -10,6 +10,7 @@ pin terms count only for nets of that many pins, and gcells is the number of gce
 nets and nets without guides on M2 to M7 keep their estimate.
 
     usage_correction.py fit NETS.csv --guides GUIDES.csv --source NAME --out VALUES.csv
+    usage_correction.py check VALUES.csv NETS.csv --guides GUIDES.csv
     usage_correction.py apply VALUES.csv --guides GUIDES.csv IN.spef OUT.spef
 """
 
@@ -109,6 +110,19 @@ def fit(args):
           f"within 10% before and {after / len(compared):.1%} after")
 
 
+def check(args):
+    values = read_values(args.values)
+    nets = read_nets(args.nets)
+    guides = read_guides(args.guides)
+    compared = [net for net in nets if net["length"] > args.min_length]
+    before = sum(abs(net["estimate"] / net["extract"] - 1) <= 0.10 for net in compared)
+    after = sum(abs((net["pin_ff"] + net["estimate_wire_ff"] * (factor(values, guides.get(net["name"]), net["pins"])
+                                                               if net["type"] == "signal" else 1.0))
+                    / net["extract"] - 1) <= 0.10 for net in compared)
+    print(f"usage correction: values of {args.values} on {args.nets}: {before / len(compared):.1%} within 10% "
+          f"before and {after / len(compared):.1%} after (a prediction on that layout)")
+
+
 def apply(args):
     values = read_values(args.values)
     guides = read_guides(args.guides)
@@ -183,9 +197,14 @@ def main():
     applying.add_argument("--guides", required=True, help="guides of the stage's own global route, signal nets only")
     applying.add_argument("spef")
     applying.add_argument("out")
+    checking = commands.add_parser("check")
+    checking.add_argument("values", help="CSV written by fit")
+    checking.add_argument("nets", help="nets.csv of another layout, with an uncorrected estimate")
+    checking.add_argument("--guides", required=True, help="guides.csv of that layout")
+    checking.add_argument("--min-length", type=float, default=20.0, help="um")
     args = parser.parse_args()
     try:
-        fit(args) if args.command == "fit" else apply(args)
+        {"fit": fit, "check": check, "apply": apply}[args.command](args)
     except Unreadable as error:
         print(f"usage correction: {error}")
         return 2
