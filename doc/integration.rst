@@ -3,8 +3,8 @@ Luoyang-BCHD integration notes
 
 The controller places four copies of ``bchd``, one for each NAND channel, as hard blocks. These notes give what
 the top needs from each copy: outline, pins, supplies, clocks, resets, budgets, scan and power, and the items
-still open. The views come from ``make handoff`` (see the README) and the figures from the sign-off of run 14 in
-the run table (commit fe074fc), unless a line names another run. Ports, streams and registers are in the Luoyang-BCHD
+still open. The views come from ``make handoff`` (see the README) and the figures from the sign-off of run 19 in
+the run table (a clean ``make signoff`` of commit 6b0a04d), unless a line names another run. Ports, streams and registers are in the Luoyang-BCHD
 interface, and the budgets and their derivation in the Luoyang-BCHD specification.
 
 Outline and placement
@@ -79,17 +79,17 @@ block's port registers. For balancing, the sign-off gives these mean arrivals fr
      - ``clk``
      - ``s_axil_aclk``
    * - SS
-     - 186.7
-     - 174.7
+     - 195.9
+     - 194.7
    * - TT
-     - 137.4
-     - 128.2
+     - 144.1
+     - 143.7
    * - FF
-     - 110.5
-     - 101.4
+     - 115.8
+     - 114.3
 
-The skew among the port registers of one clock is at most 16.0 ps (``clk``, SS) and 1.4 ps
-(``s_axil_aclk``, FF).
+The skew among the port registers of one clock is at most 18.1 ps (``clk``, SS) and 1.5 ps
+(``s_axil_aclk``, SS).
 
 Resets
 ------
@@ -123,7 +123,7 @@ flop along a chain. ``scan_en`` and ``test_mode`` must be 0 in functional operat
 Power
 -----
 
-On the testbench's sustained workload at TT, the block takes 52.3 mW. The standard cells take 18.1 mW of it, of
+On the testbench's sustained workload at TT, the block takes 52.4 mW. The standard cells take 18.2 mW of it, of
 which 7.7 mW are flops and 2.5 mW the clock trees. The SRAMs take 34.3 mW: 21.8 mW from their Liberty views and
 12.5 mW that the specification adds for them. The SRAM views are typical only, so the SRAM power, the IR drop
 that follows from it and every timing path through an SRAM are estimates. The sign-off times those paths with a
@@ -140,11 +140,13 @@ Open items
      - What it means for the top
    * - Layer RC correlation
      - The block's timing is signed off on OpenRCX extraction, and the views' SPEF equals the sign-off's net
-       by net, so the views are not affected. The technology set-up's estimates reach 82.5% of the long nets
+       by net, so the views are not affected. The technology set-up's estimates reach 87.5% of the long nets
        within 10% of OpenRCX against 90%. Blocks that take the set-up should expect that, and leave margin at
-       global route. The block is not signed off while this item is open.
+       global route. The set-up's usage correction was fitted on this block's layouts, so a block of other
+       congestion should check it with ``make rc-correlation`` before relying on it. The block is not signed
+       off while this item is open.
    * - Hold at FF
-     - The block meets hold by 9.1 ps at FF, on a scan-path hop inside it. Flat timing at a top has read a few
+     - The block meets hold by 11.5 ps at FF, on a scan-path hop inside it. Flat timing at a top has read a few
        ps worse hold inside blocks than the blocks alone, so the top should time hold flat, or at least keep
        its pin skew within the 20 ps that the block was signed off with.
    * - SRAM views

@@ -170,3 +170,43 @@ physical tracks (record of runs 11 to 15).
      - 0
      - 8,540
      - run05
+   * - 16
+     - frozen RTL, attempt 4 without slew margin
+     - routed, slack and electrical
+     - +51.1
+     - 0
+     - +9.7
+     - not recorded
+     - not run
+     - not recorded
+     - run07
+   * - 17
+     - frozen RTL, commit 274a8ae
+     - routed, slack and electrical
+     - +13.7
+     - 0
+     - +8.8
+     - 0 short
+     - not run
+     - 8,564
+     - run07
+   * - 18
+     - frozen RTL, commit 6b0a04d
+     - routed, slack and electrical
+     - +32.0
+     - 0
+     - +11.5
+     - 0 short
+     - not run
+     - 8,610
+     - run08
+   * - 19
+     - frozen RTL, commit 6b0a04d
+     - clean make signoff
+     - +32.0
+     - 0
+     - +11.5
+     - 0 short
+     - 0
+     - 8,610
+     - run09

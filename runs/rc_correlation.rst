@@ -3,10 +3,10 @@ Layer RC against extraction on the routed layout
 
 Every stage of the flow repairs on an estimate of the net parasitics. The specification (Technology set-up)
 asks that the estimated capacitance of 90% of the nets longer than 20 um be within 10% of OpenRCX, and that the
-mean ratio of every layer be within 5%. On the final layout (run 14, commit fe074fc, rebuilt from a clean
-checkout) the layer means are met, between 0.970 and 1.023, and 82.5% of the nets are within 10%, short of the
-90%. The best figure of any run is 82.6% (run 12). The row ``rc_correlation``
-stays in ``signoff/pending``.
+mean ratio of every layer be within 5%. On the final layout (run 19, a clean ``make signoff`` of commit
+6b0a04d, the same routed DEF as run 18) the layer means are met, between 0.974 and 1.009, and 87.5% of the nets
+are within 10%, short of the 90%. That is the best figure of any run. The row ``rc_correlation`` stays in
+``signoff/pending``.
 
 How it was run
 --------------
@@ -16,8 +16,10 @@ reads each net's neighbour share from ``make neighbour-occupancy``.
 
 The first session is the layout tool's, on ``build/layout/7_route.odb``, which still holds the global-route
 guides. It estimates as the global-route stage does: the set-up's layer values first, then the tool's forecast
-of OpenRCX from the kit's extraction rules, which ``tools/layout_hooks.tcl`` turns on in every stage. It also
-records the placement estimate and the routed length of each net by layer, from the centre lines of its wires.
+of OpenRCX from the kit's extraction rules under the extraction engine e6c046fa, which ``tools/layout_hooks.tcl``
+turns on in every stage, and then the usage correction of ``flow/settings.tcl`` (record of run 18). It also
+records the uncorrected estimate, the placement estimate and the routed length of each net by layer, from the
+centre lines of its wires.
 
 The second session is OpenROAD on the routed DEF. It runs ``extract_parasitics`` with the kit's
 ``rcx_patterns.rules``, writes the SPEF, reads it back and adds each net's extracted capacitance. Its SPEF
@@ -31,44 +33,50 @@ length. The run takes about 95 s with four threads.
 Results
 -------
 
-Of the 71,782 signal and clock nets, 8,179 are longer than 20 um (229 of them clock nets). Together they have
-329.1 mm of wire, 29.5 pF of pin load, 60.8 pF of estimated and 60.4 pF of extracted wire capacitance.
+Of the 73,424 signal and clock nets, 8,117 are longer than 20 um (218 of them clock nets). Together they have
+331.1 mm of wire, 29.9 pF of pin load, 61.9 pF of estimated and 62.3 pF of extracted wire capacitance.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run 5 (layer values)
-     - Run 12 (forecast)
-     - Run 14 (final)
+     - Run 14 (release 1.0)
+     - Run 17 (attempt 4)
+     - Run 19 (final)
      - Target
    * - Nets within 10%, total capacitance
      - 52.9%
-     - 82.6%
      - 82.5%
+     - 85.0%
+     - 87.5%
      - at least 90%
    * - Median ratio, total capacitance
      - 1.094
-     - 1.013
      - 1.011
+     - 0.993
+     - 1.000
      -
    * - 5% and 95% ratio
      - 0.983, 1.314
-     - 0.894, 1.150
      - 0.879, 1.135
+     - 0.866, 1.095
+     - 0.885, 1.103
      -
    * - Nets within 10%, wire capacitance alone
      - 33.0%
-     - 66.8%
      - 65.7%
+     - 73.2%
+     - 75.8%
      -
    * - Placement estimate within 10% (not judged)
      - 42.5%
-     - 74.1%
      - 72.8%
+     - 76.2%
+     - 76.6%
      -
 
-.. list-table:: Mean ratio by layer, run 14
+.. list-table:: Mean ratio by layer, run 19
    :header-rows: 1
 
    * - Layer
@@ -79,58 +87,58 @@ Of the 71,782 signal and clock nets, 8,179 are longer than 20 um (229 of them cl
      - Mean of dominant nets
      - Verdict
    * - M2
-     - 34,142
-     - 10.4%
-     - 258
-     - 1.023
-     - 1.046
+     - 32,365
+     - 9.8%
+     - 246
+     - 1.009
+     - 1.021
      - ok
    * - M3
-     - 51,920
-     - 15.8%
-     - 1,463
-     - 1.021
-     - 1.027
+     - 53,602
+     - 16.2%
+     - 1,453
+     - 1.009
+     - 1.015
      - ok
    * - M4
-     - 79,042
-     - 24.0%
-     - 2,341
-     - 1.009
-     - 1.008
+     - 84,731
+     - 25.6%
+     - 2,526
+     - 0.991
+     - 0.987
      - ok
    * - M5
-     - 63,478
-     - 19.3%
-     - 1,826
-     - 1.007
-     - 1.009
+     - 67,008
+     - 20.2%
+     - 1,886
+     - 0.997
+     - 0.998
      - ok
    * - M6
-     - 68,424
-     - 20.8%
-     - 1,478
-     - 1.008
-     - 1.014
+     - 63,127
+     - 19.1%
+     - 1,262
+     - 1.004
+     - 1.012
      - ok
    * - M7
-     - 32,120
-     - 9.8%
-     - 813
-     - 0.970
-     - 0.961
+     - 30,302
+     - 9.2%
+     - 744
+     - 0.974
+     - 0.971
      - ok
 
-The detailed router of run 14 lays no wire on M1, so M1 carries none of the compared length.
+The detailed router of run 19 lays no wire on M1, so M1 carries none of the compared length.
 
 Verdict: FAIL on the share of nets, PASS on the layer means.
 
 Where the estimate misses
 -------------------------
 
-The misses follow the number of pins and, most of all, the neighbours of the routed wire.
+The misses follow the number of pins and the neighbours of the routed wire.
 
-.. list-table:: Nets within 10% by kind, run 14
+.. list-table:: Nets within 10% by kind, run 19
    :header-rows: 1
 
    * - Nets
@@ -138,45 +146,46 @@ The misses follow the number of pins and, most of all, the neighbours of the rou
      - Median ratio
      - Within 10%
    * - Signal, 2 pins
-     - 1,505
-     - 0.993
-     - 70.0%
+     - 1,537
+     - 0.987
+     - 76.4%
    * - Signal, 3 or 4 pins
-     - 2,636
-     - 0.997
-     - 77.5%
+     - 2,623
+     - 0.993
+     - 82.1%
    * - Signal, 5 to 8 pins
-     - 1,889
-     - 1.012
-     - 84.5%
+     - 1,798
+     - 0.998
+     - 91.7%
    * - Signal, 9 to 19 pins
-     - 1,392
-     - 1.018
-     - 94.1%
+     - 1,393
+     - 1.005
+     - 97.6%
    * - Signal, 20 pins or more
-     - 528
-     - 1.028
-     - 98.7%
+     - 548
+     - 1.013
+     - 100.0%
    * - Clock
-     - 229
-     - 1.036
-     - 97.4%
+     - 218
+     - 1.003
+     - 100.0%
    * - A neighbour one track away on under a fifth of the sides
-     - 1,807
-     - 1.063
-     - 70.7%
+     - 954
+     - 1.041
+     - 81.6%
    * - A neighbour one track away on a fifth of the sides or more
-     - 6,372
-     - 0.996
-     - 85.8%
+     - 7,163
+     - 0.994
+     - 88.3%
 
 The neighbour shares come from ``make neighbour-occupancy`` on the same layout, each net's over all its routed
-sides. A signal wire has a neighbour one track away on 32% (M6) to 56% (M7) of its sides, and a clock wire on 3%
-to 8% of its sides on M3 to M7. One net in five has almost no close neighbour, and there the forecast, which
-cannot know how the detailed router will space a wire, reads 6% high at the median. The other nets are 86%
-within 10%, which is still short of 90%, because for short nets of few pins the routed path and layers differ
-from the global route's. A single scale on every estimate (0.986) would give at most 82.7%, and a fitted value
-for each layer 84.2% (predictions on this layout, not runs). The record of runs 7 to 10 gives the three attempts that led here.
+sides. Since the detailed router routes without timing, half as many nets as on run 14 have almost no close
+neighbour (954 against 1,807), and they read 4% high at the median. ``make rc-factors`` splits what is left
+(record of run 18): of the 1,015 misses, 57.8% would miss on the per-length factor alone, the spread of routed
+neighbours that the global route's usage does not predict, and 30.8% on the length-and-layer factor alone,
+mostly the detailed router's choice of layer. A single scale on every estimate (1.000) would give 87.5%, and a
+fitted value for each layer 88.2% (predictions on this layout, not runs). The records of runs 7 to 10, of run
+14's measurements, and of attempts 4 and 5 give the way here.
 
 Checks of the script
 --------------------
@@ -186,7 +195,8 @@ replaced by text, on a row with a field missing, on a long net with zero extract
 CSV and on a missing set-up file. On a copy in which every estimate was set to the extracted value, it passed.
 These were run on the layout of run 5. The neighbour split was added later: the script was seen to fail with
 exit 2 on run 14's figures with a neighbour file that lacked a compared net, and with one whose share was
-replaced by text.
+replaced by text. The usage correction's script was seen to fail with exit 2 on a values file that lacked a term
+and on a SPEF net with a coupling capacitance.
 
 Not checked
 -----------
@@ -196,4 +206,5 @@ Not checked
 * Any corner but the one rules set that the kit provides, which serves every corner.
 * Coupling is counted to ground at full value, as the timer reads the SPEF. Miller effects are not looked at.
 * The routed lengths are centre lines.
-* The SPEF of this run was not compared with the sign-off's again.
+* The SPEF of this run was not compared with the sign-off's again. The hand-off views' SPEF, written the same
+  way, equals the sign-off's (record of release 1.1).

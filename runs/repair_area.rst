@@ -2,16 +2,17 @@ Cell area from placement to routing
 ===================================
 
 The standard cells of bchd take 7,541.04 um2 in the power-grid layout, which holds the synthesized netlist with
-its scan flops, and 8,540.32 um2 after global route on the final layout (run 14, commit fe074fc, rebuilt from a clean checkout). Its placement,
-clock tree and global route are those of run 12, which differs only in the detailed router's layers. Tap cells,
-fill and the nine SRAMs are left out of these figures. Detailed routing adds only fill and keeps the cell area,
-so the growth of 999.28 um2 happens in three stages. This record splits it by the repair behind it.
+its scan flops, and 8,610.41 um2 after global route on the final layout (run 19, a clean ``make signoff`` of commit
+6b0a04d). Tap cells, fill and the nine SRAMs are left out of these figures. Detailed routing adds only fill and
+keeps the cell area, so the growth of 1,069.37 um2 happens in three stages. This record splits it by the repair
+behind it.
 
-Most of the growth comes at placement, before any clock tree: 911.13 um2, or 91%. Nearly all of it is the
-timing-driven placement's buffering (13,282 buffers, +868.56 um2, less 918 buffers of the synthesized netlist
-that it removed). The setup repair on the global-route estimate now costs 24.83 um2, against 79.03 um2 on run 5,
-whose estimate put the median net 9% above OpenRCX. Hold repair adds 1,317 buffers and 79.83 um2, and four in
-five of them sit on the scan path.
+Most of the growth comes at placement, before any clock tree: 909.54 um2, or 85%. Nearly all of it is the
+timing-driven placement's buffering (13,556 buffers, +893.86 um2, less 944 buffers of the synthesized netlist
+that it removed). The setup repair on the global-route estimate now costs nothing (-0.04 um2, eight resized
+cells). Hold repair adds 2,093 buffers and 125.29 um2, and three in four of them sit on the scan path. Against
+release 1.0 (run 14, +999.28 um2) the hold buffers grew by 45.46 um2: the global-route stage's corrected estimate
+reads most short nets 2% lighter (record of run 18), so more paths fall under the hold margin.
 
 How it was run
 --------------
@@ -54,7 +55,7 @@ at either end, and otherwise elsewhere. The whole target takes about 2 minutes.
 Results
 -------
 
-.. list-table:: Cell area added by class, um2, run 14
+.. list-table:: Cell area added by class, um2, run 19
    :header-rows: 1
 
    * - Stage
@@ -74,31 +75,31 @@ Results
      -
      -
    * - Placement
-     - 8,452.17
-     - +911.13
-     - +62.83
-     - +848.31
+     - 8,450.58
+     - +909.54
+     - +68.22
+     - +841.32
      - 0
      - 0
      - 0
    * - Clock tree
-     - 8,484.77
-     - +32.60
-     - +36.58
-     - -118.42
-     - +49.09
-     - +52.18
-     - +13.17
+     - 8,537.51
+     - +86.93
+     - +35.12
+     - -64.47
+     - +52.20
+     - +50.84
+     - +13.24
    * - Global route
-     - 8,540.32
-     - +55.55
-     - +22.61
-     - +2.22
-     - +30.73
+     - 8,610.41
+     - +72.90
+     - -0.04
      - 0
-     - -0.01
+     - +73.09
+     - 0
+     - -0.15
    * - Detailed route
-     - 8,540.32
+     - 8,610.41
      - 0
      - 0
      - 0
@@ -107,19 +108,19 @@ Results
      - 0
    * - Total
      -
-     - +999.28
-     - +122.02
-     - +732.11
-     - +79.83
-     - +52.18
-     - +13.15
+     - +1,069.37
+     - +103.30
+     - +776.85
+     - +125.29
+     - +50.84
+     - +13.09
 
-The setup repair of the clock-tree stage takes area back: it remaps 1,290 cells (+131.92 um2) and removes 2,937
-buffers and 1,237 logic cells (-313.81 um2), so the stage ends 118 um2 below placement in that class. The
-clock tree is 233 tree buffers, the five SRAM clock buffers and four buffers that balance the ``s_axil_aclk``
-tree. Other is the 196 port buffers.
+The setup repair of the clock-tree stage takes area back: it remaps 1,870 cells (+190.95 um2) and removes 1,231
+buffers and 1,722 logic cells (-256.86 um2), so the stage ends 64 um2 below placement in that class. The clock
+tree is 220 tree buffers, the five SRAM clock buffers and five buffers that balance the ``s_axil_aclk`` tree.
+Other is the 196 port buffers.
 
-.. list-table:: Hold buffers by sink class, run 14
+.. list-table:: Hold buffers by sink class, run 19
    :header-rows: 1
 
    * - Sink class
@@ -127,57 +128,67 @@ tree. Other is the 196 port buffers.
      - At global route
      - Area (um2)
    * - Scan path (SI pins)
-     - 632
-     - 453
-     - 63.35
+     - 691
+     - 909
+     - 93.42
    * - SRAM inputs
-     - 52
-     - 36
-     - 4.84
+     - 45
+     - 17
+     - 3.51
    * - Port registers
-     - 90
-     - 1
-     - 8.18
+     - 87
+     - 76
+     - 12.39
    * - Elsewhere
      - 17
-     - 42
-     - 3.46
+     - 253
+     - 15.96
    * - Total
-     - 791
-     - 526
-     - 79.83
+     - 840
+     - 1,255
+     - 125.28
+
+The global-route column counts 1,253 new hold buffers and two that the stage resized. Eighty-seven buffers
+classed outside the scan path also drive an SI pin.
 
 The functional constraints hold ``scan_en`` at 0, but the hold checks at the SI pins of the scan flops stay
 timed, and the chains are stitched flop to flop by location with no logic between, so the repair pads those
 hops. The shift mode needs the same padding, since hold does not depend on the period.
 
-.. list-table:: Growth against run 5
+.. list-table:: Growth against run 5 and release 1.0
    :header-rows: 1
 
    * - Figure, um2
      - Run 5
      - Run 14
+     - Run 19
    * - Placement
      - +906.25
      - +911.13
+     - +909.54
    * - Setup repair after the tree
      - +2.77
      - -81.84
+     - -29.35
    * - Setup repair at global route
      - +79.03
      - +24.83
+     - -0.04
    * - Hold buffers
      - +123.35
      - +79.83
+     - +125.29
    * - Clock tree and port buffers
      - +77.46
      - +65.35
+     - +64.08
    * - Routed cell area
      - 8,729.83
      - 8,540.32
+     - 8,610.41
 
 The classes add up, to the last digit, to the change in cell area and cell count between each pair of stages,
-and the routed cell area equals the sign-off's figure (8,540.3 um2).
+and the routed cell area equals the sign-off's figure (8,610.4 um2).
 
 Checks of the script
 --------------------
@@ -197,6 +208,6 @@ Not checked
   buffers and the placer's buffering, which also serves the slew, load and fanout limits, count as setup
   buffering.
 * The hold buffers are classed by their connections in the routed layout, not at the stage that inserted them,
-  and by the worst path at FF in the functional mode on placement estimates. Seven hold buffers outside the
+  and by the worst path at FF in the functional mode on placement estimates. 87 hold buffers outside the
   scan class also drive an SI pin.
 * The shift mode's own hold timing was not used to class the buffers.

@@ -1,14 +1,14 @@
 name,figure,value
 bchd,bench_codeword_cycles,1066
-bchd,cell_area_um2,8540.32
+bchd,cell_area_um2,8610.41
 bchd,core_area_um2,19017.8
 bchd,die_area_um2,19630.5
 bchd,excepted_endpoints,0
 bchd,exceptions,4
-bchd,hold_slack_ns,0.009053
+bchd,hold_slack_ns,0.011515
 bchd,period_ns,1.176
-bchd,power_mw,52.3564
-bchd,setup_slack_ns,0.081068
+bchd,power_mw,52.4263
+bchd,setup_slack_ns,0.03203
 bchd,synth_cells,56543
 bchd,timed_endpoints,34073
-bchd,wire_length_um,506203
+bchd,wire_length_um,511356

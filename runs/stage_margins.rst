@@ -5,7 +5,7 @@ Each stage of the bchd flow is held to a setup margin: 70 ps at placement, which
 setup, and 30 ps after the clock tree and 20 ps after global route, where repair works to them. The
 specification (Technology set-up) derives these margins, and asks that, among the 1,000 worst endpoints of each
 stage, none that meets its stage margin fails at sign-off, and that the median excess (stage slack less
-sign-off slack) stays under 30 ps. On the final layout (run 14, commit fe074fc, rebuilt from a clean checkout)
+sign-off slack) stays under 30 ps. On the final layout (run 19, a clean ``make signoff`` of commit 6b0a04d)
 all three stages pass.
 
 How it was run
@@ -34,9 +34,9 @@ OpenROAD.
 Results
 -------
 
-The worst setup slack at sign-off is +81.1 ps (``u_erasure_locator.stage_inverse[1][8]$_DFF_P_/D``).
+The worst setup slack at sign-off is +32.0 ps (``u_erasure_locator.stage_inverse[1][6]$_DFF_P_/D``).
 
-.. list-table:: Excess of stage slack over sign-off slack, ps, run 14
+.. list-table:: Excess of stage slack over sign-off slack, ps, run 19
    :header-rows: 1
 
    * - Stage
@@ -51,39 +51,39 @@ The worst setup slack at sign-off is +81.1 ps (``u_erasure_locator.stage_inverse
    * - Placement
      - 70
      - 1,000
-     - 998
+     - 963
      - 0
-     - +19.1
-     - +67.4
-     - +102.2
+     - -4.8
+     - +39.8
+     - +119.9
      - PASS
    * - Clock tree
      - 30
      - 1,000
      - 1,000
      - 0
-     - -49.2
-     - -19.8
-     - +24.7
+     - -9.5
+     - +4.5
+     - +43.7
      - PASS
    * - Global route
      - 20
      - 1,000
      - 1,000
      - 0
-     - -28.0
-     - -13.3
-     - +7.6
+     - -0.4
+     - +9.6
+     - +33.4
      - PASS
    * - Detailed route (not judged)
      - 0
      - 1,000
      - 1,000
      - 0
-     - -16.4
-     - -9.6
-     - -5.0
-     -
+     - -16.9
+     - -11.8
+     - +1.0
+     - 
 
 Verdict: PASS. Every endpoint of the three stages was found at sign-off.
 
@@ -92,38 +92,60 @@ Verdict: PASS. Every endpoint of the three stages was found at sign-off.
 
    * - Stage
      - Run 5
-     - Run 11 (tree margin 20)
      - Run 12
-     - Run 14 (final)
+     - Run 14 (release 1.0)
+     - Trial, run 14 routed without timing
+     - Run 17 (attempt 4)
+     - Run 19 (final)
    * - Placement
      - +19.4
-     - +47.4
      - +20.1
      - +19.1
+     - +43.1
+     - +20.9
+     - -4.8
    * - Clock tree
      - +1.6
-     - -31.4
      - -48.4
      - -49.2
+     - -24.5
+     - +14.7
+     - -9.5
    * - Global route
      - -46.1
-     - -37.6
      - -26.7
      - -28.0
+     - -3.3
+     - -0.7
+     - -0.4
    * - Worst sign-off slack
      - +58.4
-     - +50.9
      - +80.6
      - +81.1
+     - +67.8
+     - +13.7
+     - +32.0
 
-Global route, the last stage that repairs, is now 28 ps pessimistic at the median instead of 46, because its
-estimate puts the median net 1.1% above OpenRCX instead of 9% (see the layer RC record). The rest is mostly the
-layout tool's timer. The tree stage reads 48 ps pessimistic: it times on the placement estimate with the
-forecast, which prices long unrouted nets high, and the global-route stage later resizes many of its worst
-paths. Placement reads 20 ps optimistic, since its clocks are ideal and its endpoints are lifted by the later
-repairs. Run 11, with a tree margin of 20 ps, lifted fewer of them, and its placement median of 47.4 ps broke
-the target, so the margin went back to 30 ps. Note that the signed median is judged: the clock-tree and
-global-route stages are more than 30 ps and 20 ps away from sign-off at the median, on the safe side.
+Why the clock-tree stage read low
+---------------------------------
+
+On run 14 the clock-tree stage read 49.2 ps below sign-off at the median and the global-route stage 28.0 ps.
+Two causes add up there, and we measured them by routing run 14's own global route once more without the
+detailed router's timing mode (the trial column, same database up to global route, sign-off SPEF from
+``signoff run --only slack,electrical`` on that DEF).
+
+* About 25 ps at both stages is the timing-driven detailed router. It gives critical wires room and better
+  layers, so sign-off came out better than any estimate made before it. Without it the tree stage's median
+  went from -49.2 to -24.5 ps and the global route's from -28.0 to -3.3 ps, while the worst sign-off slack fell
+  from +81.1 to +67.8 ps.
+* The remaining 21 ps between the tree stage and the global-route stage is the placement estimate against the
+  route estimate, on the paths that the global-route stage then repairs. It depends on the engine that the
+  forecast follows: with the older engine of attempt 4 the tree stage read 14.7 ps high on run 17, and with the
+  usage correction of attempt 5, which changes the global-route stage's repair, 9.5 ps low on run 19.
+
+So attempt 4 removed most of the pessimism, by giving up the router's timing gains, and the stages now read
+within 10 ps of sign-off at the median. The cost is at the worst path: +32.0 ps at sign-off against +81.1.
+Placement now reads 4.8 ps low at the median, because setup repair after placement has less to lift.
 
 Where the cell area grows is in the repair-area record.
 
@@ -139,7 +161,7 @@ that endpoint. The make target stopped on a SPEF dated before the routed DEF.
 Not checked
 -----------
 
-* No endpoint fails at sign-off at all (worst +81.1 ps), so the first half of the target holds trivially on this
+* No endpoint fails at sign-off at all (worst +32.0 ps), so the first half of the target holds trivially on this
   layout. It will only bite once the sign-off slack comes close to zero.
 * Setup at SS in the functional mode only. Hold, the fast and typical corners and the shift mode are not
   compared.
