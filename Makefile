@@ -3,6 +3,7 @@
 include tools/bchd.mk
 include tools/owncheck.mk
 include flow/repair_area.mk
+include tools/mutant_proofs.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SETUP_DIR := build/flow/setup
@@ -250,6 +251,7 @@ ci-layout:
 	$(call timed,equivalence)
 	$(call timed,signoff-early)
 	$(call timed,own-checks)
+	$(call timed,mutant-unit-tests)
 
 # Layer RC against OpenRCX on the routed layout. The estimate is the router's own from its stored guides,
 # and the extraction runs in OpenROAD on the routed DEF, as at sign-off.
