@@ -317,7 +317,11 @@ neighbour-occupancy: $(OCCUPANCY_DIR)/nets.csv
 	@cat $(OCCUPANCY_DIR)/table.txt
 
 # The sign-off's DRC on further draws of its windows, each in a folder of its own, and the windows they cover
-DRC_SEEDS := 1 2 3 4 5 6 7 8
+# The draw favours windows with dense routing and follows the routed database, so a seed list covers what it
+# does only on the layout it was chosen on (release 1.1, record of runs 19 and 20)
+DRC_SEEDS := 1 2 3 4 5 6 7 8 9 11 16 17 18 26 27 30 32 33 36 37 40 46 47 50 53 58 60
+DRC_LEFS = $(shell python3 -c "import json; d = json.load(open('$(SETUP_DIR)/setup.json')); \
+  print(' '.join(d['cell_lefs'] + d['macro_lefs']))")
 DRC_DIR := build/drc
 drc-windows: $(GDS)
 	@mkdir -p $(DRC_DIR)
@@ -328,6 +332,8 @@ drc-windows: $(GDS)
 	done; exit $$status
 	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) \
 	  --json $(DRC_DIR)/windows.json
+	$(PYTHON_EXE) scripts/drc_window_contents.py $(ROUTED).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
+	  --windows $(DRC_DIR)/windows.json --table $(DRC_DIR)/contents.tsv
 
 .PHONY: neighbour-occupancy drc-windows
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Which of the die's DRC windows each sign-off DRC run checked, and how many all runs together cover."""
+"""Which of the die's DRC windows each sign-off DRC run checked, its verdict, and how many all runs together cover."""
 import argparse
 import json
 import re
@@ -32,6 +32,18 @@ def window_box(path):
     return box.to_dtype(layout.dbu), top.dbbox()
 
 
+def verdict(folder):
+    path = Path(folder).parent / "report.json"
+    try:
+        report = json.loads(path.read_text())
+        check = report["checks"]["drc"]
+        figures = check["figures"]
+        gds = [digest for name, digest in report["inputs"].items() if name.endswith(".gds")]
+        return check["status"].upper(), figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"], gds
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"{path}: no drc verdict ({error!r})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
@@ -41,11 +53,16 @@ def main():
     args = parser.parse_args()
 
     covered = {}
+    layouts = set()
+    passed = True
     total = args.columns * args.rows
     for folder in args.runs:
         files = sorted(Path(folder).glob("window*.gds"), key=lambda p: int(re.findall(r"\d+", p.name)[0]))
         if not files:
             fail(f"{folder}: no window GDS")
+        status, markers, stock, gds = verdict(folder)
+        layouts.add(tuple(gds))
+        passed = passed and status == "PASS" and markers == 0
         cells = set()
         for path in files:
             box, die = window_box(path)
@@ -61,13 +78,17 @@ def main():
         if len(cells) != len(files):
             fail(f"{folder}: {len(files)} windows map to {len(cells)} places")
         covered[folder] = sorted(cells)
-        print(f"{folder}: {len(cells)} windows")
+        print(f"{folder}: {len(cells)} windows, drc {status}, {markers} judged markers, {stock} stock markers")
+    if len(layouts) != 1:
+        fail("the runs judged different GDS files")
     union = set().union(*map(set, covered.values()))
     print(f"all runs: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}%)")
     for row in reversed(range(args.rows)):
         print("  " + "".join("#" if (column, row) in union else "." for column in range(args.columns)))
     if args.json:
         Path(args.json).write_text(json.dumps({k: [list(c) for c in v] for k, v in covered.items()}, indent=1))
+    if not passed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
