@@ -152,6 +152,7 @@ Open items
    * - SRAM views
      - Typical-only views: SRAM timing and power are estimates, as above.
    * - DRC
-     - The sign-off's DRC judges sampled windows of the die. Nine draws on the final layout covered 164 of the
-       216 windows with no judged marker. The other 52, most of them over the slot SRAMs on the south edge,
-       have not been judged, so the top's full-chip DRC is the first to see them.
+     - The sign-off's DRC judges sampled windows of the die. Twenty-eight draws on the final layout judged
+       207 of the 216 windows, every one with standard cells among them, with no judged marker. The other
+       nine hold only signal wires over the slot SRAMs on the south edge and have not been judged, so the
+       top's full-chip DRC is the first to see them.

@@ -210,3 +210,13 @@ physical tracks (record of runs 11 to 15).
      - 0
      - 8,610
      - run09
+   * - 20
+     - frozen RTL, commit db69b15
+     - clean make signoff, release check
+     - +32.0
+     - 0
+     - +11.5
+     - 0 short
+     - 0
+     - 8,610
+     - run09
