@@ -640,6 +640,142 @@ macro gets via stacks. We use straps 1.2 um wide, alternating VDD and VSS every 
 a 6.0 um pitch. Any 8.93 um span then holds a whole strap of each supply, because 6.0 + 1.2 = 7.2 um < 8.93 um,
 with about half a micron to spare at each macro edge.
 
+Release 2.0: outline and pins of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is built again from the RTL, with the refresh threshold change of release 1.2 folded in (RTL freeze
+below), and the controller top must take its abstract unchanged. The outline, pins and ports are therefore
+release 1.2's, which are release 1.1's:
+
+* The core is fixed at 417 rows by 3,128 sites (168.91 x 112.59 um) in a die of 171.07 x 114.75 um, the outline
+  that the formula above gave release 1.1. The formula is no longer applied, because the new RTL and the spare
+  cells change the area it starts from. The fold-in adds about 13 um2 of cells, so the utilization at the
+  floorplan, without spares, stays at 56% within a point (the floorplan check gives the figure with and without
+  the spare cells).
+* The pins are placed from a list of release 1.2's pins (``flow/pins.tcl``: name, layer, centre and shape of
+  each), which ``scripts/release_pins.py`` writes from release 1.2's layout. The pin placer is not run. It places
+  pins by their connections, and the fold-in connects ``s_axil_wdata[5:3]``, which release 1.1's placer parked
+  with the other unread pins at the north-west corner; a new placer run would move them and their neighbours.
+* Sign-off holds this with a ``[frozen]`` table: the start is release 1.2's routed layout, which make builds from
+  release 1.2's commit into ``build/`` and which is never committed, with ``keep = ["ports", "pins",
+  "pin_order", "outline"]`` and no exceptions.
+
+Macros, keep-outs, unit regions, power grid, scan, clock trees, routing and the sign-off settings stay release
+1.1's. A change to any of them needs a reason from a run, written in its record.
+
+Spare cells
+~~~~~~~~~~~
+
+The controller's next full-layer base takes metal-only ECOs of this block, so release 2.0 carries spare cells
+that such an ECO wires up without new cells. Spares are planned here, before any script.
+
+*Contents.* A cluster holds what a metal-only fix of this design needs. The refresh threshold ECO of release 1.2
+is the model: its cones held 11 flops and 191 gates: 80 inverters or buffers, 98 NAND, NOR, AOI and OAI gates of two
+to five inputs (26 of them AOI22 or OAI22), two AO22 and 11 AND, OR and other compound gates, all of the R
+flavour except eight. The GF(2^14) sums of the syndrome, key equation and Chien search are XOR trees, so a
+fix there needs XOR2 or XNOR2. ASAP7's library has no MUX2 cell: synthesis builds a mux from AO22 or AOI22 with an
+inverter on the select, so the cluster's mux is an AO22x1 beside its inverters. The clusters use the R flavour,
+which holds most of the logic that synthesis maps.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - Kind
+     - Cell
+     - Area um2
+     - Use
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 0.0437
+     - holds every input of the cluster low
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+     - 0.1020
+     - inversions, a mux's select, a larger load
+   * - nand2, nor2
+     - ``NAND2xp5_ASAP7_75t_R``, ``NOR2xp33_ASAP7_75t_R``
+     - 0.1166
+     - AND and OR with the inverters
+   * - aoi21, oai21
+     - ``AOI21xp5_ASAP7_75t_R``, ``OAI21xp5_ASAP7_75t_R``
+     - 0.1458
+     - the AOI/OAI pair
+   * - aoi22, oai22
+     - ``AOI22xp5_ASAP7_75t_R``, ``OAI22xp5_ASAP7_75t_R``
+     - 0.1750
+     - the two-level gates that the refresh ECO used most
+   * - xor2, xnor2
+     - ``XOR2xp5_ASAP7_75t_R``, ``XNOR2xp5_ASAP7_75t_R``
+     - 0.2624
+     - GF(2^14) sums
+   * - mux
+     - ``AO22x1_ASAP7_75t_R``
+     - 0.1312
+     - a two-input mux, with an inverter on the select
+   * - buffer
+     - ``BUFx4_ASAP7_75t_R``
+     - 0.1021
+     - a long wire or a larger load
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 0.3645
+     - a new register bit, with scan
+   * - cluster
+     - 14 cells
+     - 1.4433
+     -
+
+*Grid and keep-outs.* The core is cut into tiles of 12 x 12 um from its south-west corner, and each tile gets one
+cluster at its centre. A tile that holds 10 or more cells of ``u_regs`` or of the controller after global
+placement gets four clusters instead, at the centres of its quarters (a 6 um pitch), because a fix in control and
+register logic is the likeliest and touches many small gates. The block has no unit called the controller: its
+pipeline control is the slot buffer's slot pointers, counts and port muxes (``u_slot_buffer``), which decide which
+codeword each unit works on, so the controller means ``u_slot_buffer`` here. No cluster centre lies over a
+macro, within 3 um of one (a halo of about twice the tap halo, so that a cluster's cells fit between the macro
+and its centre), over the slot bank with its channels, in the mouths of the channels or in a placement keep-out:
+such a centre is dropped, not moved. The cells of a cluster go side by side at its centre, in two rows, and the
+detailed placer legalizes them with the rest.
+
+*Count and area.* On release 1.2's placement, this grid gives 120 clusters (17 tiles dense), 1,680 cells and
+173.2 um2, which is 2.0% of the 8,623 um2 of cells; the specification's range is 1% to 3%. The count
+of a run follows its own global placement, and the spare check gives it.
+
+*Distances.* A point of a tile is at most 8.5 um (12 / sqrt 2) from the tile's centre, and 4.2 um in a dense
+tile. A cluster spreads over about 3 um of row, and legalization moves its cells by a micron or two. On release
+1.2's placement the nearest cluster centre was at most 4.2 um from a cell of ``u_regs``, 13.2 um from a cell of
+the controller (11.0 um for 90% of them), whose cells line the slot bank where no cluster may stand, and 12.2 um
+from a cell of the key equation (7.0 um for 90%). Within 15 um of the bounding box of ``u_regs`` stood 39 clusters. The bars for every kind of spare (inverter, nand2, nor2, aoi21, oai21, aoi22, oai22, xor2, xnor2,
+mux, buffer, flop) are:
+
+* every cell of ``u_regs`` within 8 um of a spare of each kind;
+* every cell of the controller and of the key equation within 20 um, and 90% of them within 15 um;
+* within 15 um of the bounding box of ``u_regs``, at least 22 spare flops and 200 spare gates: twice the flops
+  and more than the gates of release 1.2's refresh ECO.
+
+*Ties, outputs and dont_touch.* Each cluster's tie cell drives every input of its gates and its flop's D, SE and
+SI (32 inputs, on a net of a few microns). Outputs stay open. Spares are created after the last global placement
+and before the chains are stitched. The gates, the tie cells and the tie nets are marked dont_touch, so that no
+repair resizes, buffers or removes them. The flops are left free, because the tree builder stops on a dont_touch
+sink; nothing else connects to them, so no repair has a reason to touch them.
+
+*Clocks.* A spare flop is a leaf of the clock tree from the start, so that a metal-only change never touches
+the tree. Flops of the clusters in tiles made dense by ``u_regs`` are on ``s_axil_aclk``, where that unit's
+registers are; every other spare flop is on ``clk``, on its ungated root net, and the tree builder balances it
+with the registers around it.
+
+*Scan.* A spare flop is in no chain, with SE and SI tied low. A metal-only change that uses one moves SE from the
+tie net to the scan-enable net of a chain flop beside it and splices the flop into the chain of its clock (chain 7
+for ``s_axil_aclk``, the chain of the nearest ``clk`` flop otherwise) between two consecutive flops: the spare's
+SI from the earlier flop's QN, the later flop's SI from the spare's QN. The chain list gets the flop in its place,
+with one more inversion, and the scan shift simulation runs on the new list.
+
+*Check.* ``scripts/spares.py`` lists every spare from the routed DEF (name, kind, cell, location) and holds it to
+this plan: every spare that placement created is there with its cell, its inputs on its tie net only, its outputs
+open and its flop's clock pin on a clock net, and no other cell carries the spare prefix; the spare area is 1% to
+3% of the cell area without spares; the distance and capacity bars above hold. It fails on any miss, and a
+damaged DEF in ``tests/cases/`` shows it failing.
+
 Technology set-up
 -----------------
 
@@ -764,6 +900,10 @@ Luoyang-BCHD interface by someone other than the RTL's author. Its runs:
      - Register map, byte strobes, ``IRQ_STATUS`` and ``irq``, counters
    * - collisions
      - The requests that meet, as the Luoyang-BCHD interface lists them
+   * - refresh
+     - ``REFRESH_THRESHOLD`` and the ``REFRESH`` interrupt: reset value and read-back, threshold 0, every
+       corrected count at and below the threshold, uncorrectable and framing-error codewords, erasure overflow,
+       W1C, ``irq`` with and without enable, and the meeting cases of the interface
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage and mutants, the equivalence check,
 clock-domain crossings, setup and hold in both modes at SS and FF with extracted parasitics and 5% OCV, port
@@ -785,3 +925,12 @@ The RTL is frozen at commit ``e60dcd5``, after the first whole sign-off of the r
 the RTL to change (runs 3 and 4 of the run table). From here an RTL change needs a reason from a report, a review
 or a failing test, written in its commit, and a change asked for as an ECO leaves the frozen RTL and scripts as
 they are, with its own patch and sign-off configuration.
+
+Release 2.0 folds the refresh threshold change of release 1.2 into the RTL, the testbench and the design file,
+exactly as release 1.2's patches made it: ``REFRESH_THRESHOLD`` at 0x34 and bit 3 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``, with the register map and behaviour of release 1.2 unchanged. The reason is the change request of
+release 1.2, now in the base. The reference model holds no register state and is unchanged. The testbench keeps
+every refresh, register, collision and reset case of release 1.2 (the refresh run below), and coverage and
+mutants run on the new RTL under the sign-off configuration of ``bchd``. The new RTL freeze is declared by commit
+once the fold-in has landed. Release 1.2's patches, its ECO configuration and its edit script leave the head and
+stay in release 1.2's commit; the general ECO round stays, for the next change.
