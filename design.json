@@ -42,7 +42,8 @@
       "+test=core_reset +seed=7",
       "+test=register_reset +seed=9",
       "+test=registers +seed=11",
-      "+test=collisions +seed=13"
+      "+test=collisions +seed=13",
+      "+test=refresh +seed=15"
     ]
   },
   "spec": "doc/specification.rst",
