@@ -138,16 +138,14 @@ picture-routed: $(FINAL).png
 doc-images: $(FINAL).png
 	convert $< -resize 640x -colors 256 doc/images/bchd_routed.png
 
-# Whole sign-off of release 1.1's layout and of the ECO on it, the own checks on both netlists and layouts, and
-# the correlation reports. The layer RC correlation of both layouts runs last, and fails the target while its
-# target is missed.
+# Whole sign-off of the routed layout, the own checks on its netlist and DEF, the stage margins, the repair-area
+# breakdown and the hand-made refresh mutants. The layer RC correlation runs last, and fails while its target
+# is missed.
 signoff: $(FINAL).odb $(GDS)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_ROUTED=--routed
-	$(MAKE) stage-margins repair-area
-	$(MAKE) eco-signoff
-	$(MAKE) eco-own-checks eco-refresh-mutants
-	status=0; $(MAKE) rc-correlation || status=1; $(MAKE) eco-rc-correlation || status=1; exit $$status
+	$(MAKE) stage-margins repair-area refresh-mutants
+	$(MAKE) rc-correlation
 
 # Constraints in both modes, macros and supplies on the placed layout
 $(eval $(call content,check_flow,$(PLACED).odb $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/check_flow.tcl))
@@ -231,7 +229,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
 signoff-early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
@@ -249,7 +247,6 @@ test:
 ci-sources:
 	$(call timed,model-test)
 	$(call timed,signoff-sources)
-	$(call timed,eco-sources-signoff)
 
 ci-layout:
 	$(call timed,synth)
@@ -346,14 +343,24 @@ drc-windows: $(GDS)
 .PHONY: neighbour-occupancy drc-windows
 
 
-# Functional ECOs on the routed layout
+# Hand-made mutants of the refresh logic, since the sign-off's draw of mutants falls on none of its lines. Each
+# mutant runs the tests in turn until one fails; the unchanged RTL runs them all.
 include tools/eco.mk
-include flow/eco/eco.mk
+REFRESH_MUTANTS_DIR := build/refresh_mutants
+REFRESH_MUTANTS ?= tests/cases/refresh_mutants.tsv
+REFRESH_MUTANT_RUNS := refresh:15 collisions:13 registers:11 register_reset:9 core_reset:7
+refresh-mutants: design.json $(RTL) $(REFRESH_MUTANTS) scripts/refresh_mutants.py
+	rm -rf $(REFRESH_MUTANTS_DIR)
+	python3 scripts/refresh_mutants.py files --design design.json --mutants $(REFRESH_MUTANTS) \
+	  --models $(MEMORY_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(REFRESH_MUTANTS_DIR)
+	$(call mutant_benches,$(REFRESH_MUTANTS_DIR),$(REFRESH_MUTANT_RUNS))
+	python3 scripts/refresh_mutants.py verdict --out $(REFRESH_MUTANTS_DIR)
 
-# Hand-off views, their check at a top, and the hand-off folder, of release 1.2: the ECO's layout. The stage
-# margins in the hand-off are release 1.1's, whose flow built every cell that the ECO kept.
-HANDOFF_LAYOUT := $(ECO_LAYOUT)
-HANDOFF_GDS := $(ECO_GDS)
-HANDOFF_CONFIG := bchd_refresh
-HANDOFF_RC_DIR := $(ECO_DIR)/rc_correlation
+.PHONY: refresh-mutants
+
+# Hand-off views, their check at a top, and the hand-off folder of the routed layout
+HANDOFF_LAYOUT := $(ROUTED)
+HANDOFF_GDS := $(GDS)
+HANDOFF_CONFIG := bchd
+HANDOFF_RC_DIR := $(RC_DIR)
 include flow/handoff.mk

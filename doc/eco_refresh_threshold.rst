@@ -1,6 +1,10 @@
 Refresh threshold ECO
 =====================
 
+This is the plan of release 1.2, kept as it was built at commit ``d220836``. Release 2.0 has the change in its
+RTL, and the patches, make rules, sign-off configuration and edit script named below are found at that commit,
+not at the head. The general ECO round and its cone and netlist scripts stay at the head, for the next change.
+
 Release 1.2 adds a refresh interrupt to the register block of release 1.1 as a functional ECO on its routed
 layout. A codeword that needed many corrections sets a new ``IRQ_STATUS`` bit, so that firmware can refresh its
 page before the codeword becomes uncorrectable. The interface document gives the register, the bit and the cases
