@@ -196,3 +196,113 @@ review's. Runs 21 to 26 are the ECO's runs in the run table.
        flop's scan enable net, port buffers sit at their pins, and the chain order is nearest first from the
        chain's last flop.
      - Chain file and round log of run 24. Scan shift of every chain on the ECO's netlist.
+
+Release 2.0
+-----------
+
+The plan for release 2.0 (the spare cells, the fold-in of the refresh change and the unchanged outline and pins)
+was reviewed before any of its scripts was written, by one reader who had no part in it and had only the
+requirements, the release request, the specification and the plan. Findings P1 to P14 are that review's. The
+specification carries every fix. Runs 27 onwards are release 2.0's runs in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - major
+     - Spares made before the chains are stitched are scan flops like any other, so the stitcher would pull them
+       into the chains or stop on their tied SI. A later splice also makes scan hops that the base never timed.
+     - The stitcher takes only flops without the spare prefix. The splice stays on one leaf of the tree where it
+       can, and the ECO's sign-off must show hold at FF in shift on the new hops.
+     - Floorplan check (flops outside the chains, all spares), scan shift through every chain
+   * - P2
+     - major
+     - The 8 um bar for ``u_regs`` held only in dense tiles, and a ``u_regs`` cell in a tile with fewer than 10 of
+       them could stand about 11.8 um from a spare, as the newly read ``s_axil_wdata[5:3]`` logic may.
+     - Every tile that holds any ``u_regs`` cell is dense.
+     - Spare check, ``u_regs`` distances by kind
+   * - P3
+     - major
+     - The capacity bar counted flops and gates in bulk, around the bounding box of ``u_regs``. Counted by kind,
+       the clusters near ``u_regs`` could not hold the refresh ECO's inverters and two-input gates once.
+     - A third inverter in each cluster. Bars by kind within 15 um of any ``u_regs`` cell, from the refresh
+       ECO with its larger gates split into two-input gates and twice its flops.
+     - Spare check, capacity by kind
+   * - P4
+     - major
+     - The clock of a spare flop in a tile that meets both dense rules was open, ``u_regs`` had no core-clock
+       spare, and the check took any clock net.
+     - ``u_regs`` wins; three ``s_axil_aclk`` flops and one ``clk`` flop in each of its dense tiles; bars for
+       each clock; the check traces each flop's clock to the planned port.
+     - Spare check, flops by clock
+   * - P5
+     - major
+     - The plan did not say how equivalence and the scan and floorplan checks treat flops and gates that the
+       RTL does not have.
+     - Spares carry the prefix ``spare_``, which the scan stitcher and the floorplan check use. The equivalence
+       checks compare netlists with the spares against the RTL, and the first run's record gives how each
+       treats them.
+     - Equivalence proof in CI, sign-off's equivalence and RTL checks, run record
+   * - P6
+     - minor
+     - One tie cell drove 32 inputs behind dont_touch, so no repair could split it, and the cluster had no logic
+       high for the ECO.
+     - Two tie-low cells (30 and 3 inputs) and an open tie-high cell in each cluster.
+     - Sign-off's electrical check on the spare nets, spare check
+   * - P7
+     - minor
+     - The 12 um tiles left a thin column and row at the core's edges, the count could not be rebuilt, the
+       dense threshold was not derived and the area base was not named.
+     - 14 by 9 whole tiles of 12.065 x 12.51 um, the threshold derived from the cells a tile holds, a table of
+       tiles, centres, moves and drops on release 1.2's placement, and the routed cell area without spares as
+       the base.
+     - Spare check and the run's count
+   * - P8
+     - minor
+     - Later legalizations could pull a cluster apart, and the clearance from the SRAMs rested on a halo that
+       was not given.
+     - Spares are fixed after the first legalization. The SRAM halo is 2 um, centres stand 4 um clear, and the
+       check holds every spare cell within 5 um of its centre and outside the halo.
+     - Spare check
+   * - P9
+     - minor
+     - The reader took CI's flow to stop before the spares exist.
+     - CI's flow runs through placement, where the spares are made, so the floorplan check and the equivalence
+       proof in CI see them. The plan says so.
+     - CI
+   * - P10
+     - minor
+     - The layers that a metal-only change may use were not given, and open outputs have no via to reach.
+     - The next ECO may change every layer from V0 upward, so the pins need no stubs.
+     - Next ECO's frozen check
+   * - P11
+     - minor
+     - The pin list and the frozen start came from one rebuild, which could differ from the layout the
+       controller holds.
+     - make compares the rebuilt DEF with the sha256 of release 1.2's signed-off DEF before using it; the pin
+       list is committed.
+     - ``make signoff``
+   * - P12
+     - minor
+     - Nothing showed that the new RTL is exactly release 1.2's once its patches leave the head.
+     - make applies release 1.2's patches to its commit's files and compares them with the head's, file by
+       file.
+     - ``make signoff``
+   * - P13
+     - minor
+     - The controller's cells line the slot bank, where quarter centres fall into the keep-outs and were
+       dropped.
+     - A centre in a keep-out moves north up to 6 um before it is dropped.
+     - Spare check, controller distances
+   * - P14
+     - note
+     - Small R-flavour spares cannot be resized, there is no hold cell, and the spare flops add clock power.
+     - A BUFx4 and an INVx2 in each cluster drive larger loads, and pairs of spare buffers give delay. Power and
+       IR drop are analysed on the layout with spares. No hold cell is added.
+     - Sign-off's power and IR checks

@@ -658,7 +658,10 @@ release 1.2's, which are release 1.1's:
   with the other unread pins at the north-west corner; a new placer run would move them and their neighbours.
 * Sign-off holds this with a ``[frozen]`` table: the start is release 1.2's routed layout, which make builds from
   release 1.2's commit into ``build/`` and which is never committed, with ``keep = ["ports", "pins",
-  "pin_order", "outline"]`` and no exceptions.
+  "pin_order", "outline"]`` and no exceptions. Before the rebuild serves, make compares its DEF with the sha256
+  of release 1.2's signed-off DEF, so that the start is the layout the controller holds and not merely a
+  rebuild. The pin list is committed, written once from that same checked DEF, and building release 1.2 needs
+  the repository's history.
 
 Macros, keep-outs, unit regions, power grid, scan, clock trees, routing and the sign-off settings stay release
 1.1's. A change to any of them needs a reason from a run, written in its record.
@@ -667,15 +670,18 @@ Spare cells
 ~~~~~~~~~~~
 
 The controller's next full-layer base takes metal-only ECOs of this block, so release 2.0 carries spare cells
-that such an ECO wires up without new cells. Spares are planned here, before any script.
+that such an ECO wires up without new cells. Such an ECO may change every layer from V0 upward and keeps the base
+layers, so a spare's pins need no stubs.
 
 *Contents.* A cluster holds what a metal-only fix of this design needs. The refresh threshold ECO of release 1.2
 is the model: its cones held 11 flops and 191 gates: 80 inverters or buffers, 98 NAND, NOR, AOI and OAI gates of two
 to five inputs (26 of them AOI22 or OAI22), two AO22 and 11 AND, OR and other compound gates, all of the R
-flavour except eight. The GF(2^14) sums of the syndrome, key equation and Chien search are XOR trees, so a
-fix there needs XOR2 or XNOR2. ASAP7's library has no MUX2 cell: synthesis builds a mux from AO22 or AOI22 with an
-inverter on the select, so the cluster's mux is an AO22x1 beside its inverters. The clusters use the R flavour,
-which holds most of the logic that synthesis maps.
+flavour except eight. The GF(2^14) sums of the syndrome, key equation and Chien search are XOR trees, so a fix
+there needs XOR2; an XNOR2 is an XOR2 and an inverter. ASAP7's library has no MUX2 cell: synthesis builds a mux
+from AO22 or AOI22 with an inverter on the select, so the cluster's mux is an AO22x1 beside its inverters. The
+clusters use the R flavour, which holds most of the logic that synthesis maps. Each cluster ties its gates and its
+flop low through two tie cells, so that no tie drives more than 30 inputs, and carries a tie-high cell with its
+output open, so that a NAND2 or an OAI21 can serve as an inverter or a NOR2 without spending a gate as a tie.
 
 .. list-table:: One spare cluster
    :header-rows: 1
@@ -686,13 +692,13 @@ which holds most of the logic that synthesis maps.
      - Area um2
      - Use
    * - tie
-     - ``TIELOx1_ASAP7_75t_R``
-     - 0.0437
-     - holds every input of the cluster low
+     - two ``TIELOx1_ASAP7_75t_R``, one ``TIEHIx1_ASAP7_75t_R``
+     - 0.1311
+     - every input of the gates, the flop's D, SE and SI, a logic high for the ECO
    * - inverter
-     - ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
-     - 0.1020
-     - inversions, a mux's select, a larger load
+     - two ``INVx1_ASAP7_75t_R``, one ``INVx2_ASAP7_75t_R``
+     - 0.1457
+     - inversions, a mux's select, the flop's QN, a larger load
    * - nand2, nor2
      - ``NAND2xp5_ASAP7_75t_R``, ``NOR2xp33_ASAP7_75t_R``
      - 0.1166
@@ -705,9 +711,9 @@ which holds most of the logic that synthesis maps.
      - ``AOI22xp5_ASAP7_75t_R``, ``OAI22xp5_ASAP7_75t_R``
      - 0.1750
      - the two-level gates that the refresh ECO used most
-   * - xor2, xnor2
-     - ``XOR2xp5_ASAP7_75t_R``, ``XNOR2xp5_ASAP7_75t_R``
-     - 0.2624
+   * - xor2
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 0.1312
      - GF(2^14) sums
    * - mux
      - ``AO22x1_ASAP7_75t_R``
@@ -722,59 +728,100 @@ which holds most of the logic that synthesis maps.
      - 0.3645
      - a new register bit, with scan
    * - cluster
-     - 14 cells
-     - 1.4433
+     - 17 cells
+     - 1.4432
      -
 
-*Grid and keep-outs.* The core is cut into tiles of 12 x 12 um from its south-west corner, and each tile gets one
-cluster at its centre. A tile that holds 10 or more cells of ``u_regs`` or of the controller after global
-placement gets four clusters instead, at the centres of its quarters (a 6 um pitch), because a fix in control and
-register logic is the likeliest and touches many small gates. The block has no unit called the controller: its
-pipeline control is the slot buffer's slot pointers, counts and port muxes (``u_slot_buffer``), which decide which
-codeword each unit works on, so the controller means ``u_slot_buffer`` here. No cluster centre lies over a
-macro, within 3 um of one (a halo of about twice the tap halo, so that a cluster's cells fit between the macro
-and its centre), over the slot bank with its channels, in the mouths of the channels or in a placement keep-out:
-such a centre is dropped, not moved. The cells of a cluster go side by side at its centre, in two rows, and the
-detailed placer legalizes them with the rest.
+Spares are named ``spare_<cluster>_<kind>``, with the tie nets ``spare_<cluster>_low`` and
+``spare_<cluster>_flop_low``. Every check tells them apart by the prefix ``spare_``.
 
-*Count and area.* On release 1.2's placement, this grid gives 120 clusters (17 tiles dense), 1,680 cells and
-173.2 um2, which is 2.0% of the 8,623 um2 of cells; the specification's range is 1% to 3%. The count
-of a run follows its own global placement, and the spare check gives it.
+*Grid and keep-outs.* The core is cut into 14 by 9 tiles of 12.065 x 12.51 um, whole tiles from edge to edge,
+and each tile gets one cluster at its centre. A tile that holds any cell of ``u_regs``, or 10 or more cells of the
+controller, after the last global placement gets four clusters instead, at the centres of its quarters (about a
+6 um pitch), because a fix in control and register logic is the likeliest and touches many small gates. A tile
+holds about 440 cells, so 10 cells of the controller mean a piece of its logic and not one stray buffer. The
+block has no unit called the controller: its pipeline control is the slot buffer's slot pointers, counts and
+port muxes (``u_slot_buffer``), which decide which codeword each unit works on, so the controller means
+``u_slot_buffer`` here.
 
-*Distances.* A point of a tile is at most 8.5 um (12 / sqrt 2) from the tile's centre, and 4.2 um in a dense
-tile. A cluster spreads over about 3 um of row, and legalization moves its cells by a micron or two. On release
-1.2's placement the nearest cluster centre was at most 4.2 um from a cell of ``u_regs``, 13.2 um from a cell of
-the controller (11.0 um for 90% of them), whose cells line the slot bank where no cluster may stand, and 12.2 um
-from a cell of the key equation (7.0 um for 90%). Within 15 um of the bounding box of ``u_regs`` stood 39 clusters. The bars for every kind of spare (inverter, nand2, nor2, aoi21, oai21, aoi22, oai22, xor2, xnor2,
-mux, buffer, flop) are:
+The SRAMs keep a halo of 2 um in which no spare cell may stand. A cluster centre must stand 4 um clear of every
+macro, which is the halo, half a two-row cluster (1.4 um) and some room for legalization. It must also lie
+outside the slot bank with its channels widened by 4 um on each side, outside the 6 um mouths above the
+channels, and outside every placement keep-out. A centre that breaks this moves north, away from the bank, one
+row at a time for up to 6 um, and is dropped if no legal point is found. The cells of a cluster are laid side by
+side at its centre in two rows. The detailed placer legalizes them with the rest, and they are then fixed, so that
+later legalizations cannot pull a cluster apart.
 
-* every cell of ``u_regs`` within 8 um of a spare of each kind;
-* every cell of the controller and of the key equation within 20 um, and 90% of them within 15 um;
-* within 15 um of the bounding box of ``u_regs``, at least 22 spare flops and 200 spare gates: twice the flops
-  and more than the gates of release 1.2's refresh ECO.
+*Count and area.* On release 1.2's placement this grid gives the table below. The spare area is measured
+against the cell area of the routed layout without spares, 8,623 um2 on release 1.2, and must lie between 1% and
+3% of it. The count of a run follows its own global placement, and the spare check gives it.
 
-*Ties, outputs and dont_touch.* Each cluster's tie cell drives every input of its gates and its flop's D, SE and
-SI (32 inputs, on a net of a few microns). Outputs stay open. Spares are created after the last global placement
-and before the chains are stitched. The gates, the tie cells and the tie nets are marked dont_touch, so that no
-repair resizes, buffers or removes them. The flops are left free, because the tree builder stops on a dont_touch
-sink; nothing else connects to them, so no repair has a reason to touch them.
+.. list-table:: Clusters on release 1.2's placement
+   :header-rows: 1
+
+   * - Tiles
+     - Dense tiles
+     - Centres
+     - Moved north
+     - Dropped
+     - Clusters
+     - Cells
+     - Area
+   * - 126
+     - 18
+     - 180
+     - 14
+     - 35
+     - 145
+     - 2,465
+     - 209.3 um2, 2.43%
 
 *Clocks.* A spare flop is a leaf of the clock tree from the start, so that a metal-only change never touches
-the tree. Flops of the clusters in tiles made dense by ``u_regs`` are on ``s_axil_aclk``, where that unit's
-registers are; every other spare flop is on ``clk``, on its ungated root net, and the tree builder balances it
-with the registers around it.
+the tree or moves a flop from one tree to the other. In a tile made dense by ``u_regs`` three of the four flops
+are on ``s_axil_aclk``, where that unit's registers are, and the one of the south-east quarter is on ``clk``, for
+the unit's few core-clock flops. ``u_regs`` wins over the controller in a tile where both reach the rule. Every
+other spare flop is on ``clk``, on its ungated root net, and the tree builder balances it with the registers
+around it.
+
+*Distances and capacity.* A point of a tile is at most 8.7 um from its centre, and 4.4 um in a dense tile. A
+cluster spreads over about 3 um of row, and legalization moves its cells by a micron or two. On release 1.2's
+placement the nearest cluster centre was at most 4.2 um from a cell of ``u_regs`` (6.0 um to an
+``s_axil_aclk`` flop), 10.8 um from a cell of the controller (4.4 um for 90% of them) and 11.1 um from a cell of
+the key equation (6.6 um for 90%). The bars, for the nearest spare of each kind (inverter, nand2, nor2, aoi21,
+oai21, aoi22, oai22, xor2, mux, buffer, flop), are:
+
+* every cell of ``u_regs`` within 8 um of each kind, within 10 um of an ``s_axil_aclk`` flop and within 12 um of
+  a ``clk`` flop;
+* every cell of the controller and of the key equation within 16 um of each kind, and 90% of them within 12 um;
+* within 15 um of a cell of ``u_regs``, enough spares for a change the size of release 1.2's refresh ECO, with
+  every gate of three or more inputs split into two-input gates and twice its flops: 22 ``s_axil_aclk`` flops,
+  91 inverters and buffers (its 80, and one for each of its 11 AND and OR gates), 104 NAND2, NOR2, AOI21 and
+  OAI21 (its 29 NAND2 and NOR2, 11 AOI21 and OAI21, and two for each of its 32 larger gates), 26 AOI22 and OAI22
+  and two muxes. On release 1.2's placement 54 clusters stood there, 33 of their flops on ``s_axil_aclk``.
+
+*Ties, outputs and dont_touch.* Outputs stay open. Spares are created after the last global placement. The chains
+are stitched right after, from the flops without the spare prefix, so no spare joins a chain. The gates, the tie
+cells and the tie nets are marked dont_touch, so that no repair resizes, buffers or removes them. The flops are
+left free, because the tree builder stops on a dont_touch sink; nothing else connects to them, so no repair has a
+reason to touch them. Power and IR drop are analysed on the layout with its spares.
 
 *Scan.* A spare flop is in no chain, with SE and SI tied low. A metal-only change that uses one moves SE from the
 tie net to the scan-enable net of a chain flop beside it and splices the flop into the chain of its clock (chain 7
-for ``s_axil_aclk``, the chain of the nearest ``clk`` flop otherwise) between two consecutive flops: the spare's
-SI from the earlier flop's QN, the later flop's SI from the spare's QN. The chain list gets the flop in its place,
-with one more inversion, and the scan shift simulation runs on the new list.
+for ``s_axil_aclk``, the chain of the nearest ``clk`` flop otherwise) between two consecutive flops, on the same
+leaf of the tree where it can: the spare's SI from the earlier flop's QN, the later flop's SI from the spare's QN.
+The chain list gets the flop in its place, with one more inversion, and the scan shift simulation runs on the new
+list. The new hops are scan paths that the base never timed, so the ECO's sign-off must show their hold at FF in
+shift.
 
-*Check.* ``scripts/spares.py`` lists every spare from the routed DEF (name, kind, cell, location) and holds it to
-this plan: every spare that placement created is there with its cell, its inputs on its tie net only, its outputs
-open and its flop's clock pin on a clock net, and no other cell carries the spare prefix; the spare area is 1% to
-3% of the cell area without spares; the distance and capacity bars above hold. It fails on any miss, and a
-damaged DEF in ``tests/cases/`` shows it failing.
+*Checks.* The floorplan check reports the flops outside the chains, which must all carry the spare prefix, and
+the utilization at the floorplan with and without spares. ``scripts/spares.py`` lists every spare from the
+routed DEF (name, kind, cell, clock, location) and holds it to this plan: every spare that placement created is
+there with its cell, its inputs on its own cluster's tie nets only, its outputs open and its flop's clock pin on
+the planned clock's tree, no other cell carries the prefix, every spare cell stands within 5 um of its cluster's
+centre and outside the SRAM halo, the spare area lies between 1% and 3% of the cell area, and the distance and
+capacity bars hold. It fails on any miss, and a damaged DEF in ``tests/cases/`` shows it failing. The equivalence
+checks compare the RTL with netlists that hold the spares, whose flops have constant inputs and drive nothing;
+the record of the first run gives how each check treats them.
 
 Technology set-up
 -----------------
@@ -926,11 +973,13 @@ the RTL to change (runs 3 and 4 of the run table). From here an RTL change needs
 or a failing test, written in its commit, and a change asked for as an ECO leaves the frozen RTL and scripts as
 they are, with its own patch and sign-off configuration.
 
-Release 2.0 folds the refresh threshold change of release 1.2 into the RTL, the testbench and the design file,
-exactly as release 1.2's patches made it: ``REFRESH_THRESHOLD`` at 0x34 and bit 3 of ``IRQ_STATUS`` and
+Release 2.0 folds the refresh threshold change of release 1.2 into the RTL, the testbench and the design file
+(``design.json``), exactly as release 1.2's patches made it: ``REFRESH_THRESHOLD`` at 0x34 and bit 3 of ``IRQ_STATUS`` and
 ``IRQ_ENABLE``, with the register map and behaviour of release 1.2 unchanged. The reason is the change request of
 release 1.2, now in the base. The reference model holds no register state and is unchanged. The testbench keeps
-every refresh, register, collision and reset case of release 1.2 (the refresh run below), and coverage and
+every refresh, register, collision and reset case of release 1.2 (the refresh run of the table above), and coverage and
 mutants run on the new RTL under the sign-off configuration of ``bchd``. The new RTL freeze is declared by commit
-once the fold-in has landed. Release 1.2's patches, its ECO configuration and its edit script leave the head and
+once the fold-in has landed. When make builds release 1.2's layout from its commit, it also applies release
+1.2's patches to that commit's files and compares the result with the head's RTL, testbench and design file,
+file by file. Release 1.2's patches, its ECO configuration and its edit script leave the head and
 stay in release 1.2's commit; the general ECO round stays, for the next change.
