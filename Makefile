@@ -58,7 +58,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # Floorplan
-$(eval $(call content,floorplan,$(NETLIST) $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/floorplan.tcl))
+$(eval $(call content,floorplan,$(NETLIST) $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/floorplan.tcl flow/pins.tcl))
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(LAYOUT_DIR)
 	$(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log,$(layout_variables) \
@@ -82,7 +82,7 @@ $(LAYOUT_DIR)/3_power_grid.odb: $(STAMPS)/power_grid.sum
 power-grid: $(LAYOUT_DIR)/3_power_grid.odb
 
 # Placement, scan chains and placed timing
-$(eval $(call content,place,$(LAYOUT_DIR)/3_power_grid.odb $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/place.tcl flow/scan_stitch.tcl \
+$(eval $(call content,place,$(LAYOUT_DIR)/3_power_grid.odb $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
   flow/reports.tcl))
 $(PLACED).odb: $(STAMPS)/place.sum
 	$(call layout,flow/place.tcl,$(LAYOUT_DIR)/4_place.log,$(layout_variables) \
@@ -138,14 +138,60 @@ picture-routed: $(FINAL).png
 doc-images: $(FINAL).png
 	convert $< -resize 640x -colors 256 doc/images/bchd_routed.png
 
-# Whole sign-off of the routed layout, the own checks on its netlist and DEF, the stage margins, the repair-area
-# breakdown and the hand-made refresh mutants. The layer RC correlation runs last, and fails while its target
-# is missed.
-signoff: $(FINAL).odb $(GDS)
+# Whole sign-off of the routed layout against release 1.2's outline and pins, the own checks on its netlist and
+# DEF, the spare check on a damaged copy, the stage margins, the repair-area breakdown and the hand-made refresh
+# mutants. The layer RC correlation runs last, and fails while its target is missed.
+signoff: $(FINAL).odb $(GDS) $(RELEASE_1_2_DEF)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_ROUTED=--routed
+	$(MAKE) spares-damaged CHECK_DEF=$(FINAL).def
 	$(MAKE) stage-margins repair-area refresh-mutants
 	$(MAKE) rc-correlation
+
+# Release 1.2's routed layout, the start of the frozen check, rebuilt from its commit and held to the sha256 of
+# the signed-off DEF. Its make needs build/signoff to exist. The same copy of its files, with its patches
+# applied, must equal the head's RTL, testbench and design file.
+RELEASE_1_2 := d220836
+RELEASE_1_2_DIR := build/release_1_2
+RELEASE_1_2_DEF := $(RELEASE_1_2_DIR)/bchd.def
+RELEASE_1_2_SHA256 := c7333414a2d2a5fdbd52e6c3750dfa1d18b64bf4a8903b7462d396b5e290f763
+$(RELEASE_1_2_DEF):
+	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)/source/build/signoff $(RELEASE_1_2_DIR)/patched
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/source
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(RELEASE_1_2_DIR)/source eco > $(RELEASE_1_2_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RELEASE_1_2_DIR)/build.log; exit 1; }
+	echo "$(RELEASE_1_2_SHA256)  $(RELEASE_1_2_DIR)/source/build/eco/refresh_threshold/layout/8_eco.def" | sha256sum --quiet -c \
+	  || { echo "release 1.2: the rebuilt DEF is not the signed-off one"; exit 1; }
+	cd $(RELEASE_1_2_DIR)/patched && git -C $(CURDIR) archive $(RELEASE_1_2) rtl tb design.json eco | tar -x \
+	  && for patch in eco/refresh_threshold/*.patch; do patch -s -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	for file in $(RTL) tb/bchd_tb.sv tb/bchd_tb.f design.json; do \
+	  cmp -s $$file $(RELEASE_1_2_DIR)/patched/$$file || { echo "release 1.2: $$file differs from release 1.2 patched"; exit 1; }; \
+	done
+	cp $(RELEASE_1_2_DIR)/source/build/eco/refresh_threshold/layout/8_eco.def $@
+release-1-2: $(RELEASE_1_2_DEF)
+
+# The pin list of the floorplan, from release 1.2's signed-off DEF
+pins: $(RELEASE_1_2_DEF)
+	python3 scripts/release_pins.py $< --release "release 1.2 (commit $(RELEASE_1_2))" --out flow/pins.tcl
+
+# Spare cells against their plan, on the placed or the routed layout
+SPARES_DEF = $(CHECK_DEF)
+SPARES_DIR := build/spares
+spares: $(SPARES_DEF) $(PLACED)_spares.tsv
+	@mkdir -p $(SPARES_DIR)
+	python3 scripts/spares.py --def $(SPARES_DEF) --planned $(PLACED)_spares.tsv --setup $(SETUP_DIR)/setup.json \
+	  --csv $(SPARES_DIR)/spares.csv --json $(SPARES_DIR)/spares.json
+
+# The same check on the damages listed in tests/cases, which must fail
+spares-damaged: $(SPARES_DEF) $(PLACED)_spares.tsv
+	@mkdir -p $(SPARES_DIR)
+	status=0; python3 scripts/spares.py --def $(SPARES_DEF) --planned $(PLACED)_spares.tsv --setup $(SETUP_DIR)/setup.json \
+	  --csv $(SPARES_DIR)/damaged.csv --json $(SPARES_DIR)/damaged.json --damage tests/cases/spare_damage.tsv || status=$$?; \
+	  test $$status -eq 1 || { echo "spares: the damaged layout gave exit $$status, not a failed check"; exit 1; }
+
+$(PLACED)_spares.tsv: $(PLACED).odb ;
+
+.PHONY: release-1-2 pins spares spares-damaged
 
 # Constraints in both modes, macros and supplies on the placed layout
 $(eval $(call content,check_flow,$(PLACED).odb $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/check_flow.tcl))
@@ -218,7 +264,7 @@ reset-x: reset-x-rtl reset-x-netlist
 check-targets: $(CHECK_DEF)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --setup $(SETUP_DIR)/setup.json $(CHECK_ROUTED)
 
-own-checks: scan-shift reset-x check-targets
+own-checks: scan-shift reset-x check-targets spares
 
 # Sign-off groups that need only the sources, and the early check of the placed layout
 SIGNOFF_CONFIG := signoff/bchd.toml

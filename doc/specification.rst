@@ -640,6 +640,11 @@ macro gets via stacks. We use straps 1.2 um wide, alternating VDD and VSS every 
 a 6.0 um pitch. Any 8.93 um span then holds a whole strap of each supply, because 6.0 + 1.2 = 7.2 um < 8.93 um,
 with about half a micron to spare at each macro edge.
 
+The 1.1 um strip between the slot bank and the die's south edge carries the read outputs of the east pairs
+toward the correction stage. In the first run of release 2.0 it held the detailed router at three knots for
+over 30 passes, so global routing gets only half its room there (M2 to M7, up to 1.2 um above the macros' lower
+edge), and those nets cross the macros on M6 and M7 instead.
+
 Release 2.0: outline and pins of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -728,7 +733,7 @@ output open, so that a NAND2 or an OAI21 can serve as an inverter or a NOR2 with
      - 0.3645
      - a new register bit, with scan
    * - cluster
-     - 17 cells
+     - 16 cells
      - 1.4432
      -
 
@@ -773,14 +778,17 @@ against the cell area of the routed layout without spares, 8,623 um2 on release 
      - 14
      - 35
      - 145
-     - 2,465
+     - 2,320
      - 209.3 um2, 2.43%
 
 *Clocks.* A spare flop is a leaf of the clock tree from the start, so that a metal-only change never touches
 the tree or moves a flop from one tree to the other. In a tile made dense by ``u_regs`` three of the four flops
 are on ``s_axil_aclk``, where that unit's registers are, and the one of the south-east quarter is on ``clk``, for
-the unit's few core-clock flops. ``u_regs`` wins over the controller in a tile where both reach the rule. Every
-other spare flop is on ``clk``, on its ungated root net, and the tree builder balances it with the registers
+the unit's few core-clock flops. ``u_regs`` wins over the controller in a tile where both reach the rule. The
+single cluster of a tile beside a tile made dense by ``u_regs`` has its flop on ``s_axil_aclk`` too, because
+repair and legalization still move register cells after the spares are made: in the first run two of them
+ended 10.3 um from the nearest ``s_axil_aclk`` flop, in a tile that had no register cell at global placement.
+Every other spare flop is on ``clk``, on its ungated root net, and the tree builder balances it with the registers
 around it.
 
 *Distances and capacity.* A point of a tile is at most 8.7 um from its centre, and 4.4 um in a dense tile. A
@@ -790,8 +798,9 @@ placement the nearest cluster centre was at most 4.2 um from a cell of ``u_regs`
 the key equation (6.6 um for 90%). The bars, for the nearest spare of each kind (inverter, nand2, nor2, aoi21,
 oai21, aoi22, oai22, xor2, mux, buffer, flop), are:
 
-* every cell of ``u_regs`` within 8 um of each kind, within 10 um of an ``s_axil_aclk`` flop and within 12 um of
-  a ``clk`` flop;
+* every cell of ``u_regs`` within 8 um of each kind, within 10 um of an ``s_axil_aclk`` flop and within 16 um of
+  a ``clk`` flop (the bar of the other units, since the unit holds only a few core-clock flops and the tiles
+  beside it carry ``s_axil_aclk`` flops);
 * every cell of the controller and of the key equation within 16 um of each kind, and 90% of them within 12 um;
 * within 15 um of a cell of ``u_regs``, enough spares for a change the size of release 1.2's refresh ECO, with
   every gate of three or more inputs split into two-input gates and twice its flops: 22 ``s_axil_aclk`` flops,

@@ -67,7 +67,7 @@ foreach inst [concat $slots $list_memory] {
   set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Outline from the area with scan, on whole rows and sites
+# Outline of release 1.2, on whole rows and sites
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_object [$lib findSite $site]
@@ -76,13 +76,10 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
 set total_area [expr {[cell_area {}] + $macro_area}]
-set core_height [expr {sqrt($total_area / $core_utilization / $core_aspect)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_aspect * $rows * $row_height / $site_width))}]
 # A margin of four rows keeps the rows off the die edge, where the pins stand.
 set margin [expr {4 * $row_height}]
-set core_x1 [expr {$margin + $sites * $site_width}]
-set core_y1 [expr {$margin + $rows * $row_height}]
+set core_x1 [expr {$margin + $core_sites * $site_width}]
+set core_y1 [expr {$margin + $core_rows * $row_height}]
 initialize_floorplan -site $site -core_area [list $margin $margin $core_x1 $core_y1] \
   -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]]
 
@@ -195,23 +192,26 @@ unit_region middle [list [list $west_x1 $upper_y0 $east_x0 $core_y1]] $middle_un
 unit_region east [list [list $east_x0 $core_y0 $core_x1 $core_y1]] $east_units
 puts [format "floorplan: regions west to %.1f um, middle to %.1f um, east from there" $west_x1 $east_x0]
 
-# Pins by interface
-proc port_names {patterns} {
-  return [lmap port [get_ports $patterns] { get_full_name $port }]
+# Pins of release 1.2, shape for shape
+source $pins_file
+foreach entry $release_pins {
+  lassign $entry name layer_name box status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin $name of release 1.2 is not a port of the netlist"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  lassign [lmap value $box { expr {int(round($value * $dbu))} }] x0 y0 x1 y1
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1
+  # DEF calls the database's FIRM status FIXED.
+  $pin setPlacementStatus [string map {FIXED FIRM} $status]
 }
-set west [port_names {s_axis_* scan_in* scan_en test_mode}]
-set east [port_names {m_axis_* scan_out*}]
-set north [lsearch -all -inline -not -exact [port_names {s_axil_* irq rst_n}] s_axil_aclk]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $north -region top:*
-
-# clk at the middle of the north edge, where the tree's root will stand, and s_axil_aclk beside it
-lassign [microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
-set middle [expr {($die_x0 + $die_x1) / 2}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle $die_y1] -force_to_die_boundary
-set_io_pin_constraint -pin_names {s_axil_aclk} -region top:[expr {$middle - 8}]-[expr {$middle + 8}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin of release 1.2"
+  }
+}
+puts "floorplan: [llength $release_pins] pins of release 1.2"
 
 # Taps. Row pieces narrower than the limit are dropped, as they would hold no tap.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \

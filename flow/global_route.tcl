@@ -24,6 +24,27 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
 foreach {layer share} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# The 1.1 um strip between the slot bank and the die edge gathers the read outputs of the east pairs on their
+# way to the correction stage, and its knots kept the detailed router from closing in run 27. Global routing
+# gets half its room there, so those nets cross the macros on M6 and M7 instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x34"} continue
+  set box [$inst getBBox]
+  if {$strip eq ""} {
+    set strip [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+  lassign $strip x0 y0 x1
+  set strip [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}]]
+}
+lassign $strip x0 y0 x1
+set region [list [expr {double($x0) / $dbu}] 0.0 [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu + $bank_strip_height}]]
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_region_adjustment $region -layer $layer -adjustment $bank_strip_adjustment
+}
 global_route -congestion_report_file $::env(OUT)_congestion_first.rpt -verbose
 
 # Repair on the routes, with the estimate corrected for the usage along each net's guides

@@ -26,7 +26,8 @@ foreach region [$block getRegions] {
 }
 global_placement -timing_driven -incremental -density $place_density
 
-# Scan chains, by where the flops now stand
+# Spare clusters, then the scan chains by where the flops now stand
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Repair and legalization. scan_en and test_mode carry constants in both modes, which hides their fanout from
@@ -37,6 +38,13 @@ unset_case_analysis $constant_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Spares stay where the first legalization put them, so that no later one pulls a cluster apart.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 improve_placement
 estimate_parasitics -placement
 repair_design

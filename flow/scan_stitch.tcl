@@ -13,7 +13,7 @@ foreach clock {clk s_axil_aclk} {
 }
 set by_clock [dict create clk {} s_axil_aclk {}]
 foreach inst [$block getInsts] {
-  if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+  if {![string match "SDFH*" [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   # The database escapes brackets in names, the timer does not.
   set name [$inst getName]
   set timer_name [string map {\\ {}} $name]

@@ -1,8 +1,11 @@
 # Layout settings for bchd, read by the stage scripts and the layout check
 
-# Floorplan
+# Floorplan. The outline is release 1.2's, 417 rows by 3,128 sites, so that the controller takes the new
+# abstract unchanged; the utilization and aspect are what the floorplan check holds it to.
 set core_utilization 0.56
 set core_aspect 1.5
+set core_rows 417
+set core_sites 3128
 set channel_width 4.0
 set narrow_gap 14.0
 set mouth_depth 6.0
@@ -14,9 +17,10 @@ set middle_units {u_syndrome u_regs}
 set east_units {u_chien}
 set region_density 0.62
 
-# Pins
+# Pins, as release 1.2 placed them
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pins_file [file join [file dirname [file normalize [info script]]] pins.tcl]
 
 # Power grid
 set m9_width 1.2
@@ -32,6 +36,9 @@ set supply_layers {M8 M9}
 set route_calls 3
 set detail_route_options {}
 set route_layer_adjustments {M6 0.25 M7 0.25}
+# The strip under the slot bank, from the die edge to 1.2 um above the macros' lower edge
+set bank_strip_adjustment 0.5
+set bank_strip_height 1.2
 # Limits are repaired at global route with a tenth of each slew limit in hand, because the detailed router,
 # routing without timing, can lay a long net on other layers than its guides (run 16: a 100 um net that the
 # global route had on M3, M5 and M7 went all on M5 and reached 0.211 ns of the 0.2 ns limit at SS).
@@ -43,6 +50,33 @@ set register_chain 7
 
 # Placement
 set place_density 0.62
+
+# Spare clusters: whole tiles over the core, four clusters in a tile with register or slot control cells,
+# centres clear of the SRAMs
+set spare_tiles {14 9}
+set spare_dense_units {u_regs {1 0.0} u_slot_buffer {10 0.0}}
+set spare_register_unit u_regs
+set spare_clearance 4.0
+set spare_mouth_depth 6.0
+set spare_move_limit 6.0
+set spare_cells {
+  tie_low TIELOx1_ASAP7_75t_R
+  flop_tie_low TIELOx1_ASAP7_75t_R
+  tie_high TIEHIx1_ASAP7_75t_R
+  inv_a INVx1_ASAP7_75t_R
+  inv_b INVx1_ASAP7_75t_R
+  inv_x2 INVx2_ASAP7_75t_R
+  nand2 NAND2xp5_ASAP7_75t_R
+  nor2 NOR2xp33_ASAP7_75t_R
+  aoi21 AOI21xp5_ASAP7_75t_R
+  oai21 OAI21xp5_ASAP7_75t_R
+  aoi22 AOI22xp5_ASAP7_75t_R
+  oai22 OAI22xp5_ASAP7_75t_R
+  xor2 XOR2xp5_ASAP7_75t_R
+  mux AO22x1_ASAP7_75t_R
+  buffer BUFx4_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
 
 # Port buffers
 set port_buffer BUFx4_ASAP7_75t_L

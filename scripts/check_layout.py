@@ -24,6 +24,7 @@ SLOT_MACRO = "fakeram7_256x34"
 LIST_MACRO = "fakeram7_64x28"
 M4_PITCH = 0.048
 CLOCK_PORTS = {"clk", "s_axil_aclk"}
+SPARE_PREFIX = "spare_"
 # Cells that pass a clock or a scan signal on unchanged, with their input pin, and whether they invert
 PASS_CELLS = [(r"BUF.*|HB\d.*", "A", False), (r"INV.*|CKINV.*", "A", True), (r"ICG.*", "CLK", False)]
 
@@ -269,8 +270,11 @@ def main():
         area += width * height
     target = float(settings["core_utilization"])
     utilization = area / box_area(core)
+    spare_area = sum(cells[component["master"]]["size"][0] * cells[component["master"]]["size"][1]
+                     for name, component in design.components.items() if name.startswith(SPARE_PREFIX))
     checks.report("utilization at the floorplan", abs(utilization - target) <= 0.01,
-                  f"{100 * utilization:.2f}% of {box_area(core):.1f} um2, target {100 * target:.0f}% within a point")
+                  f"{100 * utilization:.2f}% of {box_area(core):.1f} um2 without spares, target {100 * target:.0f}% "
+                  f"within a point; {100 * (area + spare_area) / box_area(core):.2f}% with {spare_area:.1f} um2 of spares")
 
     # Core outline
     core = design.core()
@@ -400,7 +404,10 @@ def main():
                 loads[net].append((inst, pin))
     plain = [name for name, component in design.components.items() if re.match(r"DFF|DHL|DLL", component["master"])]
     checks.report("no flop without scan", not plain, ", ".join(plain[:10]) or "every flop is a scan flop")
-    scan_flops = {name for name, component in design.components.items() if component["master"].startswith("SDFH")}
+    scan_flops = {name for name, component in design.components.items()
+                  if component["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
+    spare_flops = {name for name, component in design.components.items()
+                   if component["master"].startswith("SDFH") and name.startswith(SPARE_PREFIX)}
     chains = read_chains(arguments.chains)
     checks.report("chain count", len(chains) == int(settings["scan_chains"]), f"{len(chains)} chains")
     listed = defaultdict(int)
@@ -409,10 +416,14 @@ def main():
             listed[flop] += 1
     twice = [flop for flop, count in listed.items() if count > 1]
     missing = sorted(scan_flops - set(listed))
-    unknown = sorted(set(listed) - scan_flops)
+    unknown = sorted(set(listed) - scan_flops - spare_flops)
     checks.report("every flop in exactly one chain", not (twice or missing or unknown),
                   f"{len(scan_flops)} scan flops; in two chains {len(twice)}, in none {len(missing)}, not a scan flop {len(unknown)}"
                   + (f" ({', '.join((twice + missing + unknown)[:5])})" if twice or missing or unknown else ""))
+    chained_spares = sorted(spare_flops & set(listed))
+    checks.report("spare flops outside the chains", not chained_spares,
+                  f"{len(spare_flops)} spare flops, {len(chained_spares)} in a chain"
+                  + (f" ({', '.join(chained_spares[:5])})" if chained_spares else ""))
     for chain in chains:
         clocks = {trace_clock(design, cells, drivers, design.net_of.get((flop, "CLK"))) for flop in chain["flops"]}
         checks.report(f"chain {chain['index']} clock", clocks == {chain["clock"]} and chain["clock"] in CLOCK_PORTS,

@@ -41,3 +41,9 @@ reason = "landing records an erasure count of 0 for an overflow and at most 16 o
 module = "bchd_key_equation"
 text = ["default: begin"]
 reason = "reset and the sequencer only ever load the twelve phase codes, so no input reaches the default arm"
+
+# Release 2.0 is built anew from the RTL, and the controller top takes its abstract unchanged from release 1.2.
+[frozen]
+start = "build/release_1_2/bchd.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the controller top places this block by release 1.2's abstract, so its ports, pins, pin order and outline must not change"
