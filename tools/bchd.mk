@@ -67,7 +67,7 @@ rc-versions: build/rc_correlation/nets.csv
 	@for version in $(EXTRACTION_VERSIONS); do \
 	  mkdir -p $(VERSIONS_DIR)/$$version; \
 	  env LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACTION_VERSION=$$version $(layout_variables) STEP=estimate \
-	    IN=$(abspath $(ROUTED)) OUT=$(abspath $(VERSIONS_DIR))/$$version $(LAYOUT) -exit flow/rc_correlation.tcl \
+	    IN=$(abspath $(FINAL)) OUT=$(abspath $(VERSIONS_DIR))/$$version $(LAYOUT) -exit flow/rc_correlation.tcl \
 	    > $(VERSIONS_DIR)/$$version/estimate.log 2>&1 || { tail -20 $(VERSIONS_DIR)/$$version/estimate.log; exit 1; }; \
 	  python3 scripts/join_extraction.py $(VERSIONS_DIR)/$$version/estimate.csv $(RC_DIR)/nets.csv \
 	    --out $(VERSIONS_DIR)/$$version/nets.csv || exit 1; \

@@ -22,3 +22,12 @@ lappend after_layer_rc [list set_extraction_rules_file $rcx_rules]
 # one track from a neighbour fell from 1,807 to 900 and the estimate came 1.8 points closer to OpenRCX. Setup
 # and hold are repaired before it, on the estimate.
 lappend detail_route_options -no_timing
+
+# Repair of a routed layout: slew limits, setup and hold on extracted parasitics, in rounds that route what
+# changed and undo a round that makes things worse. It puts new repeaters where wires went round.
+proc repair_routed_layout {route_options} {
+  global rcx_rules route_slew_margin route_setup_margin hold_margin
+  repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] \
+    -design_args [list -slew_margin $route_slew_margin] -setup_margin $route_setup_margin -hold_margin $hold_margin \
+    -route_args $route_options
+}
