@@ -23,13 +23,14 @@ PLACED := $(LAYOUT_DIR)/4_place
 CTS := $(LAYOUT_DIR)/5_cts
 GLOBAL_ROUTE := $(LAYOUT_DIR)/6_global_route
 ROUTED := $(LAYOUT_DIR)/7_route
-FINAL := $(ROUTED)
-GDS := $(LAYOUT_DIR)/bchd.gds
+REPAIRED := $(LAYOUT_DIR)/8_repair
+FINAL := $(REPAIRED)
+GDS := $(FINAL).gds
 VIEWS_DIR := build/views
 USAGE_CORRECTION := flow/technology/usage_correction.csv scripts/usage_correction.py scripts/rc_factors.py \
   scripts/rc_correlation.py
 
-.PHONY: setup synth floorplan scan power-grid place cts global-route route gds picture-routed doc-images views signoff \
+.PHONY: setup synth floorplan scan power-grid place cts global-route route repair gds picture-routed doc-images views signoff \
   check-flow check-layout picture equivalence ci-flow FORCE
 
 # $(call content,stamp,files): a checksum file that is rewritten only when the sums of the files differ. Each
@@ -116,6 +117,16 @@ $(ROUTED).odb: $(STAMPS)/route.sum
 	  IN=$(abspath $(GLOBAL_ROUTE)) OUT=$(abspath $(ROUTED)))
 	@grep "^route:\|^timing:\|^endpoints:" $(ROUTED).log
 route: $(ROUTED).odb
+
+# Last repairs on the routed database: slew limits, setup and hold on extracted parasitics, with the wires of
+# what changes routed again. Nets that the detailed router laid round the crowded corner east of the slot bank
+# broke the slew limit at sign-off, which the estimates before routing could not foresee (run 27).
+$(eval $(call content,repair,$(ROUTED).odb $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/reports.tcl flow/routed_repair.tcl))
+$(REPAIRED).odb: $(STAMPS)/repair.sum
+	$(call layout,flow/routed_repair.tcl,$(REPAIRED).log,$(layout_variables) IN=$(abspath $(ROUTED)) \
+	  OUT=$(abspath $(REPAIRED)))
+	@grep "RCX-0910\|RCX-0911\|^timing:" $(REPAIRED).log
+repair: $(REPAIRED).odb
 
 # Each stage writes its DEF and netlist beside its database
 $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
@@ -305,7 +316,7 @@ ci-layout:
 
 # Layer RC against OpenRCX on the routed layout. The estimate is the router's own from its stored guides,
 # and the extraction runs in OpenROAD on the routed DEF, as at sign-off.
-RC_LAYOUT ?= $(ROUTED)
+RC_LAYOUT ?= $(FINAL)
 RC_DIR := build/rc_correlation
 OCCUPANCY_DIR := build/occupancy
 $(RC_DIR)/nets.csv: $(RC_LAYOUT).odb $(RC_LAYOUT).def $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/rc_correlation.tcl \
@@ -322,10 +333,10 @@ rc-correlation: $(RC_DIR)/nets.csv $(OCCUPANCY_DIR)/nets.csv
 # Where the estimate departs from OpenRCX: global-route usage along the guides against the routed neighbours,
 # and each net's error split into its length-and-layer and per-length factors
 FACTORS_DIR := build/rc_factors
-$(FACTORS_DIR)/guides.csv: $(ROUTED).odb $(SETUP) $(SETTINGS) flow/rc_factors.tcl
+$(FACTORS_DIR)/guides.csv: $(FINAL).odb $(SETUP) $(SETTINGS) flow/rc_factors.tcl
 	@mkdir -p $(FACTORS_DIR)
 	$(call layout,flow/rc_factors.tcl,$(FACTORS_DIR)/factors.log,SETUP_TCL=$(abspath $(SETUP)) \
-	  IN=$(abspath $(ROUTED)) OUT=$(abspath $(FACTORS_DIR)))
+	  IN=$(abspath $(FINAL)) OUT=$(abspath $(FACTORS_DIR)))
 rc-factors: $(RC_DIR)/nets.csv $(OCCUPANCY_DIR)/nets.csv $(FACTORS_DIR)/guides.csv
 	python3 scripts/rc_factors.py $(RC_DIR)/nets.csv --neighbours $(OCCUPANCY_DIR)/nets.csv \
 	  --guides $(FACTORS_DIR)/guides.csv --wire-length $(FACTORS_DIR)/wire_length.txt
@@ -341,12 +352,12 @@ usage-correction-fit: $(RC_DIR)/nets.csv $(FACTORS_DIR)/guides.csv
 # Stage margins against the sign-off's setup slack at SS, timed in OpenROAD on its own SPEF
 SIGNOFF_SPEF := build/signoff/bchd/parasitics/SS.spef
 MARGIN_DIR := build/stage_margins
-$(MARGIN_DIR)/signoff_endpoints.csv: $(ROUTED).def $(SIGNOFF_SPEF) $(FUNC_SDC) $(SETUP) flow/signoff_endpoints.tcl \
+$(MARGIN_DIR)/signoff_endpoints.csv: $(FINAL).def $(SIGNOFF_SPEF) $(FUNC_SDC) $(SETUP) flow/signoff_endpoints.tcl \
   flow/reports.tcl
-	@test $(SIGNOFF_SPEF) -nt $(ROUTED).def \
-	  || { echo "stage margins: $(SIGNOFF_SPEF) is older than $(ROUTED).def, sign off the routed layout first"; exit 1; }
+	@test $(SIGNOFF_SPEF) -nt $(FINAL).def \
+	  || { echo "stage margins: $(SIGNOFF_SPEF) is older than $(FINAL).def, sign off the final layout first"; exit 1; }
 	@mkdir -p $(MARGIN_DIR)
-	env $(layout_variables) IN=$(abspath $(ROUTED)) SPEF=$(abspath $(SIGNOFF_SPEF)) OUT=$(abspath $@) \
+	env $(layout_variables) IN=$(abspath $(FINAL)) SPEF=$(abspath $(SIGNOFF_SPEF)) OUT=$(abspath $@) \
 	  openroad -no_init -threads 4 -exit flow/signoff_endpoints.tcl > $(MARGIN_DIR)/signoff_endpoints.log 2>&1 \
 	  || { grep -v "^read " $(MARGIN_DIR)/signoff_endpoints.log | tail -30; exit 1; }
 stage-margins: $(MARGIN_DIR)/signoff_endpoints.csv
@@ -383,7 +394,7 @@ drc-windows: $(GDS)
 	done; exit $$status
 	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) \
 	  --json $(DRC_DIR)/windows.json
-	$(PYTHON_EXE) scripts/drc_window_contents.py $(ROUTED).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
+	$(PYTHON_EXE) scripts/drc_window_contents.py $(FINAL).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
 	  --windows $(DRC_DIR)/windows.json --table $(DRC_DIR)/contents.tsv
 
 .PHONY: neighbour-occupancy drc-windows
@@ -405,7 +416,7 @@ refresh-mutants: design.json $(RTL) $(REFRESH_MUTANTS) scripts/refresh_mutants.p
 .PHONY: refresh-mutants
 
 # Hand-off views, their check at a top, and the hand-off folder of the routed layout
-HANDOFF_LAYOUT := $(ROUTED)
+HANDOFF_LAYOUT := $(FINAL)
 HANDOFF_GDS := $(GDS)
 HANDOFF_CONFIG := bchd
 HANDOFF_RC_DIR := $(RC_DIR)

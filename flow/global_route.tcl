@@ -25,22 +25,24 @@ foreach {layer share} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# The 1.1 um strip between the slot bank and the die edge gathers the read outputs of the east pairs on their
+# The 1.1 um strip between the east pair of slot SRAMs and the die edge gathers the pair's read outputs on their
 # way to the correction stage, and its knots kept the detailed router from closing in run 27. Global routing
-# gets half its room there, so those nets cross the macros on M6 and M7 instead.
+# gets half its room under that pair, so those nets cross the macros on M6 and M7 instead. Under the whole bank
+# the same cut sent nets from the landing to the correction stage round the east edge of the die, three times
+# their length, and broke the slew limit.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip {}
+set slots {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_256x34"} continue
-  set box [$inst getBBox]
-  if {$strip eq ""} {
-    set strip [list [$box xMin] [$box yMin] [$box xMax]]
+  if {[[$inst getMaster] getName] eq "fakeram7_256x34"} {
+    set box [$inst getBBox]
+    lappend slots [list [$box xMin] [$box yMin] [$box xMax]]
   }
-  lassign $strip x0 y0 x1
-  set strip [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}]]
 }
-lassign $strip x0 y0 x1
+set east_pair [lrange [lsort -integer -index 0 $slots] end-1 end]
+set x0 [lindex $east_pair 0 0]
+set y0 [lindex $east_pair 0 1]
+set x1 [lindex $east_pair 1 2]
 set region [list [expr {double($x0) / $dbu}] 0.0 [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu + $bank_strip_height}]]
 foreach layer {M2 M3 M4 M5 M6 M7} {
   set_global_routing_region_adjustment $region -layer $layer -adjustment $bank_strip_adjustment

@@ -1,7 +1,7 @@
 # Cell area growth from stage to stage, by the repair behind it, from the stage DEFs. The paths are spelled
 # out here so that the include may stand anywhere in the Makefile.
 REPAIR_AREA_DIR := build/repair_area
-REPAIR_AREA_DEFS := $(foreach stage,3_power_grid 4_place 5_cts 6_global_route 7_route,build/layout/$(stage).def)
+REPAIR_AREA_DEFS := $(foreach stage,3_power_grid 4_place 5_cts 6_global_route 7_route 8_repair,build/layout/$(stage).def)
 REPAIR_AREA_INPUTS := $(REPAIR_AREA_DEFS) constraints/bchd_func.sdc build/flow/setup/setup.tcl flow/repair_area.tcl
 
 $(REPAIR_AREA_DIR)/stage_area.csv: $(REPAIR_AREA_INPUTS)

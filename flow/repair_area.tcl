@@ -4,7 +4,7 @@ package require csv
 
 set layout $::env(LAYOUT)
 set out $::env(OUT)
-set stages {3_power_grid 4_place 5_cts 6_global_route 7_route}
+set stages {3_power_grid 4_place 5_cts 6_global_route 7_route 8_repair}
 
 # Instances and masters of one stage, read into a database of its own, since a session holds one block
 set master_areas {}
@@ -64,6 +64,7 @@ proc classify {name change before after} {
     {^(clkbuf_|clkload|delaybuf_)} clock_tree clock
     {^memory_clock_[0-9]+} memory_clock clock
     {^register_clock_delay[0-9]*$} clock_balance clock
+    {^spare_[0-9]+_} spare spare
   }
   set kind ""
   foreach {pattern rule_kind rule_class} $rules {
@@ -73,7 +74,7 @@ proc classify {name change before after} {
       break
     }
   }
-  if {[string match TIE* $master]} {
+  if {[string match TIE* $master] && $kind ne "spare"} {
     return [list tie other]
   }
   switch $change {

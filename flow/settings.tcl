@@ -36,7 +36,7 @@ set supply_layers {M8 M9}
 set route_calls 3
 set detail_route_options {}
 set route_layer_adjustments {M6 0.25 M7 0.25}
-# The strip under the slot bank, from the die edge to 1.2 um above the macros' lower edge
+# The strip under the east pair of slot SRAMs, from the die edge to 1.2 um above the macros' lower edge
 set bank_strip_adjustment 0.5
 set bank_strip_height 1.2
 # Limits are repaired at global route with a tenth of each slew limit in hand, because the detailed router,

@@ -17,6 +17,7 @@ CLASSES = {
     "setup_buffer": "setup buffering and remapping",
     "hold": "hold buffers",
     "clock": "clock tree",
+    "spare": "spare cells",
     "other": "other",
 }
 OUTSIDE = {"tap", "fill", "macro"}
@@ -48,6 +49,7 @@ KINDS = {
     "port_buffer_resize": "other",
     "removed_port_buffer": "other",
     "tie": "other",
+    "spare": "spare",
     "tap": "tap",
     "fill": "fill",
     "macro": "macro",

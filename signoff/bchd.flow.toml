@@ -4,10 +4,14 @@
 # clocks keep a fixed phase and their paths are timed.
 related_clocks = [["clk", "s_axil_aclk"]]
 
+# The final layout is the routed one after its last repairs; -D layout= names another for a partial run.
+[vars]
+layout = "build/layout/8_repair"
+
 [files]
 synth = "build/synth/bchd.v"
-def = "build/layout/7_route.def"
-gds = "build/layout/bchd.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # The workload run of the testbench gives the activity. The supplies are fed over the block's M9 pins,
 # which is where the controller's grid meets them.
