@@ -640,10 +640,13 @@ macro gets via stacks. We use straps 1.2 um wide, alternating VDD and VSS every 
 a 6.0 um pitch. Any 8.93 um span then holds a whole strap of each supply, because 6.0 + 1.2 = 7.2 um < 8.93 um,
 with about half a micron to spare at each macro edge.
 
-The 1.1 um strip between the slot bank and the die's south edge carries the read outputs of the east pairs
-toward the correction stage. In the first run of release 2.0 it held the detailed router at three knots for
-over 30 passes, so global routing gets only half its room there (M2 to M7, up to 1.2 um above the macros' lower
-edge), and those nets cross the macros on M6 and M7 instead.
+The 1.1 um strip between the east pair of the slot bank and the die's south edge carries that pair's read
+outputs toward the correction stage. In the first run of release 2.0 it held the detailed router at three knots
+for over 30 passes, so global routing gets only half its room there (M2 to M7, up to 1.2 um above the macros'
+lower edge), and those nets cross the macros on M6 and M7 instead. The same cut under the whole bank sent the
+few nets from the landing unit to the correction stage round the east edge of the die. After detailed routing,
+a last stage repairs slew, setup and hold on extracted parasitics and routes what it changed, because a net
+that the router lays round a crowded corner can break the slew limit where no estimate before routing sees it.
 
 Release 2.0: outline and pins of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
