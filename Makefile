@@ -378,20 +378,20 @@ $(OCCUPANCY_DIR)/nets.csv: $(OCCUPANCY_DIR)/segments.csv scripts/neighbour_occup
 neighbour-occupancy: $(OCCUPANCY_DIR)/nets.csv
 	@cat $(OCCUPANCY_DIR)/table.txt
 
-# The sign-off's DRC on further draws of its windows, each in a folder of its own, and the windows they cover
+# The sign-off's DRC on further draws of its windows, each in a folder of its own, and the windows they cover.
 # The draw favours windows with dense routing and follows the routed database, so a seed list covers what it
-# does only on the layout it was chosen on (release 1.1, record of runs 19 and 20)
-DRC_SEEDS := 1 2 3 4 5 6 7 8 9 11 16 17 18 26 27 30 32 33 36 37 40 46 47 50 53 58 60
+# does only on the layout it was chosen on. Draws are independent: make -j4 runs four at a time.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 DRC_LEFS = $(shell python3 -c "import json; d = json.load(open('$(SETUP_DIR)/setup.json')); \
   print(' '.join(d['cell_lefs'] + d['macro_lefs']))")
 DRC_DIR := build/drc
-drc-windows: $(GDS)
+$(DRC_DIR)/seed%/drc.done: $(GDS)
 	@mkdir -p $(DRC_DIR)
-	status=0; for seed in $(DRC_SEEDS); do \
-	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_DIR)/seed$$seed > $(DRC_DIR)/seed$$seed.log 2>&1 \
-	    || status=1; \
-	  echo "seed $$seed: $$(grep -h "^[A-Z]*  *drc \|windows" $(DRC_DIR)/seed$$seed.log | tr -s ' ' | paste -sd ' ')"; \
-	done; exit $$status
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_DIR)/seed$* > $(DRC_DIR)/seed$*.log 2>&1 \
+	  || { grep -h "drc " $(DRC_DIR)/seed$*.log; echo "seed $*: failed, see $(DRC_DIR)/seed$*.log"; exit 1; }
+	@echo "seed $*: $$(grep -h "^[A-Z]*  *drc \|windows" $(DRC_DIR)/seed$*.log | tr -s ' ' | paste -sd ' ')"
+	touch $@
+drc-windows: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc.done)
 	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) \
 	  --json $(DRC_DIR)/windows.json
 	$(PYTHON_EXE) scripts/drc_window_contents.py $(FINAL).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
@@ -420,4 +420,9 @@ HANDOFF_LAYOUT := $(FINAL)
 HANDOFF_GDS := $(GDS)
 HANDOFF_CONFIG := bchd
 HANDOFF_RC_DIR := $(RC_DIR)
+HANDOFF_SPARES := $(SPARES_DIR)/final/spares.csv
+$(HANDOFF_SPARES): $(FINAL).def $(PLACED)_spares.tsv scripts/spares.py
+	@mkdir -p $(@D)
+	python3 scripts/spares.py --def $(FINAL).def --planned $(PLACED)_spares.tsv --setup $(SETUP_DIR)/setup.json \
+	  --csv $@.part --json $(@D)/spares.json && mv $@.part $@
 include flow/handoff.mk

@@ -230,6 +230,7 @@ def main():
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed DEF")
     parser.add_argument("--record", type=Path, nargs="+", required=True, help="correlation records")
     parser.add_argument("--figures", type=Path, nargs="*", default=[], help="figures of the records")
+    parser.add_argument("--spares", type=Path, required=True, help="spare list of the routed layout")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -238,7 +239,7 @@ def main():
         for name in SETUP_FILES:
             if not (arguments.setup / name).is_file():
                 raise Refused(f"{arguments.setup / name} is missing, run make setup")
-        for path in arguments.record + arguments.figures:
+        for path in arguments.record + arguments.figures + [arguments.spares]:
             if not path.is_file():
                 raise Refused(f"{path} is missing")
         setup = json.loads((arguments.setup / "setup.json").read_text())
@@ -256,6 +257,7 @@ def main():
     for name in SETUP_FILES:
         copy(arguments.setup / name, out / "setup" / name)
     write_lists(lists, out / "cells")
+    copy(arguments.spares, out / "cells" / "spares.csv")
     for path in arguments.record:
         copy(path, out / "records" / path.name)
     for path in arguments.figures:

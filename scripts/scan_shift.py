@@ -47,7 +47,8 @@ def read_chains(path):
 
 
 def scan_flop_count(netlist):
-    return len(re.findall(r"^\s*SDFH\w+\s", Path(netlist).read_text(), re.M))
+    """Scan flops of the netlist, without the spare flops, which stand outside the chains."""
+    return len(re.findall(r"^\s*SDFH\w+\s+(?!spare_)", Path(netlist).read_text(), re.M))
 
 
 def schedule(chains):
