@@ -980,18 +980,19 @@ The sign-off limits use the level ``bchd``, the clocks ``clk`` and ``s_axil_aclk
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e60dcd5``, after the first whole sign-off of the routed layout found nothing in
-the RTL to change (runs 3 and 4 of the run table). From here an RTL change needs a reason from a report, a review
+The RTL is frozen at commit ``2add29b``, the fold-in of release 1.2's refresh threshold change below. The first
+freeze was at commit ``e60dcd5``, after the first whole sign-off of the routed layout found nothing in the RTL to
+change (runs 3 and 4 of the run table). From a freeze on, an RTL change needs a reason from a report, a review
 or a failing test, written in its commit, and a change asked for as an ECO leaves the frozen RTL and scripts as
 they are, with its own patch and sign-off configuration.
 
 Release 2.0 folds the refresh threshold change of release 1.2 into the RTL, the testbench and the design file
-(``design.json``), exactly as release 1.2's patches made it: ``REFRESH_THRESHOLD`` at 0x34 and bit 3 of ``IRQ_STATUS`` and
-``IRQ_ENABLE``, with the register map and behaviour of release 1.2 unchanged. The reason is the change request of
-release 1.2, now in the base. The reference model holds no register state and is unchanged. The testbench keeps
-every refresh, register, collision and reset case of release 1.2 (the refresh run of the table above), and coverage and
-mutants run on the new RTL under the sign-off configuration of ``bchd``. The new RTL freeze is declared by commit
-once the fold-in has landed. When make builds release 1.2's layout from its commit, it also applies release
-1.2's patches to that commit's files and compares the result with the head's RTL, testbench and design file,
-file by file. Release 1.2's patches, its ECO configuration and its edit script leave the head and
-stay in release 1.2's commit; the general ECO round stays, for the next change.
+(``design.json``), exactly as release 1.2's patches made it: ``REFRESH_THRESHOLD`` at 0x34 and bit 3 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``, with the register map and behaviour of release 1.2 unchanged. The reason is
+the change request of release 1.2, now in the base. The reference model holds no register state and is
+unchanged. The testbench keeps every refresh, register, collision and reset case of release 1.2 (the refresh run
+of the table above). Coverage and mutants run on the new RTL under the sign-off configuration of ``bchd``, in CI
+from the freeze on. When make builds release 1.2's layout from its commit, it also applies release 1.2's patches
+to that commit's files and compares the result with the head's RTL, testbench and design file, file by file.
+Release 1.2's patches, its ECO configuration and its edit script leave the head and stay at release 1.2's commit.
+The general ECO round stays, for the next change.
