@@ -1,4 +1,4 @@
-# Picture of a placed bchd, drawn from its DEF, with each unit in its own colour
+# Picture of a placed bchd, drawn from its DEF, with each unit in its own colour and the spare cells selected
 source $::env(SETUP_TCL)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -18,6 +18,9 @@ foreach unit $units {
   select -type Inst -name "$unit.*" -highlight $group
   incr group
 }
+# Spare cells in the selection colour
+select -type Inst -name "spare_*"
+
 set sums {}
 foreach inst [[ord::get_db_block] getInsts] {
   set unit [lindex [split [$inst getName] .] 0]
