@@ -2,21 +2,21 @@ Luoyang-BCHD integration notes
 ==============================
 
 The controller places four copies of ``bchd``, one for each NAND channel, as hard blocks. These notes give what
-the top needs from each copy: outline, pins, supplies, clocks, resets, budgets, scan and power, and the items
-still open. They describe release 1.2, the refresh threshold ECO on the layout of release 1.1. The views come
-from ``make handoff`` (see the README), built from the ECO's layout, and the figures from the sign-off of run 24
-in the run table, unless a line names another run. Where a figure did not move with the ECO, it is the one that
-run 19 measured on release 1.1. Ports, streams and registers are in the Luoyang-BCHD interface, and the budgets
-and their derivation in the Luoyang-BCHD specification.
+the top needs from each copy: outline, pins, supplies, clocks, resets, budgets, scan, spare cells and power, and
+the items still open. They describe release 2.0, built anew from the RTL with release 1.2's refresh change and
+with spare cells. The views come from ``make handoff`` (see the README), and the figures from the sign-off of
+run 32 in the run table, unless a line names another run. Ports, streams and registers are in the Luoyang-BCHD
+interface, and the budgets and their derivation in the Luoyang-BCHD specification.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 keeps the ports, outline, pins, placement and clock tree of release 1.1 and adds one register and one
-interrupt bit. ``REFRESH_THRESHOLD`` at 0x34 (RW, reset 0, bits 5:0) sets how many corrected bits make a
-codeword ask for its page to be refreshed, and bit 3 ``REFRESH`` of ``IRQ_STATUS`` (W1C) and ``IRQ_ENABLE``
-reports it on ``irq``. Release 1.1 reads 0 at 0x34, so firmware tells the two apart by writing 0x3F there and
-reading it back. The interface gives the rules, and the record of runs 21 to 26 what the ECO changed.
+Release 2.0 keeps the ports, outline, pins and pin shapes of release 1.2, so the top takes its abstract as it
+took release 1.2's: sign-off's frozen check compares the ports, pins, pin order and outline with release 1.2's
+routed layout and finds no change. The register map and behaviour are release 1.2's (``REFRESH_THRESHOLD`` at
+0x34 and bit 3 ``REFRESH`` of ``IRQ_STATUS`` and ``IRQ_ENABLE``). Inside, the placement, clock trees and routing
+are new, so the timing models, the clock arrivals below and the GDS must be taken again, and the figures below
+replace release 1.2's.
 
 Outline and placement
 ---------------------
@@ -90,17 +90,16 @@ block's port registers. For balancing, the sign-off gives these mean arrivals fr
      - ``clk``
      - ``s_axil_aclk``
    * - SS
-     - 195.9
-     - 194.7
+     - 187.4
+     - 199.5
    * - TT
-     - 144.1
-     - 143.7
+     - 137.6
+     - 146.1
    * - FF
-     - 115.8
-     - 114.3
+     - 110.2
+     - 115.2
 
-The skew among the port registers of one clock is at most 18.1 ps (``clk``, SS) and 1.5 ps
-(``s_axil_aclk``, SS).
+The skew among the port registers of one clock is at most 6.0 ps at SS (the sign-off's port skew).
 
 Resets
 ------
@@ -127,17 +126,30 @@ Scan
 ----
 
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, each on one clock. Chains 0 to 5 hold 1,146
-flops and chain 6 holds 1,143, all on ``clk``. Chain 7 holds the 268 ``s_axil_aclk`` flops (257 in release
-1.1, whose chain ends where the ECO's eleven new flops begin). For shift,
+flops and chain 6 holds 1,143, all on ``clk``. Chain 7 holds the 268 ``s_axil_aclk`` flops, and the 139 spare flops stand outside the chains. For shift,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` keeps the SRAMs disabled, so
 their contents survive a scan test. Every scan flop has only an inverted output, so the data inverts at each
 flop along a chain. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
+Spare cells
+-----------
+
+Each copy carries 139 spare clusters for metal-only ECOs of the controller's base, 2,224 cells and 200.6 um2 in
+all, named ``spare_<cluster>_<kind>``. The hand-off's cell lists hold ``spares.csv`` with each spare's name,
+kind, cell, clock and place. A cluster holds two ``TIELOx1`` cells, one ``TIEHIx1``, two ``INVx1`` and one
+``INVx2``, ``NAND2xp5``, ``NOR2xp33``, ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``,
+``AO22x1`` (a mux with an inverter on the select), ``BUFx4`` and ``SDFHx1``, all of the R flavour. Every input is
+tied low through the cluster's tie cells and every output is open. The spare flops are leaves of the clock
+trees, on ``s_axil_aclk`` around the register block and on ``clk`` elsewhere, and in no scan chain. A
+metal-only ECO may change every layer from V0 upward. It splices a spare flop into the chain of its clock, and
+its sign-off must then show hold at FF in shift on the new scan hops. The spares add nothing at the ports, and
+their leakage and clock load are in the power and IR figures below.
+
 Power
 -----
 
-On the testbench's sustained workload at TT, the block takes 52.4 mW. The standard cells take 18.2 mW of it, of
-which 7.7 mW are flops and 2.5 mW the clock trees. The SRAMs take 34.3 mW: 21.8 mW from their Liberty views and
+On the testbench's sustained workload at TT, the block takes 52.4 mW. The standard cells take 18.1 mW of it, of
+which 7.8 mW are flops and 2.6 mW the clock trees. The SRAMs take 34.3 mW: 21.8 mW from their Liberty views and
 12.5 mW that the specification adds for them. The SRAM views are typical only, so the SRAM power, the IR drop
 that follows from it and every timing path through an SRAM are estimates. The sign-off times those paths with a
 10% derate at every corner.
@@ -153,15 +165,15 @@ Open items
      - What it means for the top
    * - Layer RC correlation
      - The block's timing is signed off on OpenRCX extraction, and the views' SPEF equals the sign-off's net
-       by net, so the views are not affected. The technology set-up's estimates reach 87.5% of the long nets
+       by net, so the views are not affected. The technology set-up's estimates reach 87.7% of the long nets
        within 10% of OpenRCX against 90%. Blocks that take the set-up should expect that, and leave margin at
        global route. The set-up's usage correction was fitted on this block's layouts, so a block of other
        congestion should check it with ``make rc-correlation`` before relying on it. The block is not signed
        off while this item is open.
    * - Hold at FF
-     - The block meets hold by 11.5 ps at FF, on a scan-path hop inside it. Flat timing at a top has read a few
-       ps worse hold inside blocks than the blocks alone, so the top should time hold flat, or at least keep
-       its pin skew within the 20 ps that the block was signed off with.
+     - The block meets hold by 12.4 ps at FF, from a landing register into slot SRAM 0, whose view is typical
+       only. Flat timing at a top has read a few ps worse hold inside blocks than the blocks alone, so the top
+       should time hold flat, or at least keep its pin skew within the 20 ps that the block was signed off with.
    * - SRAM views
      - Typical-only views: SRAM timing and power are estimates, as above.
    * - DRC

@@ -831,7 +831,7 @@ routed DEF (name, kind, cell, clock, location) and holds it to this plan: every 
 there with its cell, its inputs on its own cluster's tie nets only, its outputs open and its flop's clock pin on
 the planned clock's tree, no other cell carries the prefix, every spare cell stands within 5 um of its cluster's
 centre and outside the SRAM halo, the spare area lies between 1% and 3% of the cell area, and the distance and
-capacity bars hold. It fails on any miss, and a damaged DEF in ``tests/cases/`` shows it failing. The equivalence
+capacity bars hold. It fails on any miss, and the damages listed in ``tests/cases/`` show it failing. The equivalence
 checks compare the RTL with netlists that hold the spares, whose flops have constant inputs and drive nothing;
 the record of the first run gives how each check treats them.
 
@@ -970,9 +970,9 @@ budgets and skew at the port registers, slew, capacitance and fanout, placement,
 grid and static IR drop, DRC and LVS. Short scripts of our own cover the rest: a scan shift simulation through
 every chain, a short four-state simulation in which no control output is unknown after reset, and each target
 that the sign-off command does not measure (the codeword figure and the two correlations). CI runs the quick
-sign-off checks and the testbench, the flow through global placement with an equivalence check of its netlist,
-and a script that holds the placed design to this floorplan and scan plan (utilization, keep-outs, pin sides,
-macro orientation, chains and routing layers).
+sign-off checks, the testbench, coverage and mutants, the flow through placement with an equivalence check of
+its netlist, a script that holds the placed design to this floorplan and scan plan (utilization, keep-outs, pin
+sides, macro orientation, chains and routing layers) and the spare check on the placed design.
 
 The sign-off limits use the level ``bchd``, the clocks ``clk`` and ``s_axil_aclk``, the modes ``func`` and
 ``shift``, and the port prefixes above.

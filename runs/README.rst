@@ -280,3 +280,63 @@ physical tracks (record of runs 11 to 15).
      - 0
      - 8,623
      - run10
+   * - 27
+     - release 2.0 RTL, commit 2add29b, with spares
+     - detailed route, stopped
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - 7,504 synthesized
+     - run11
+   * - 28
+     - release 2.0 RTL with spares, strip cut under the bank
+     - routed, slack, electrical and clocks
+     - +24.4
+     - 0
+     - +3.7
+     - 0 short
+     - not run
+     - not recorded
+     - run11
+   * - 29
+     - release 2.0 RTL with spares
+     - slew ECO round, slack and electrical
+     - +24.1
+     - 0
+     - +3.4
+     - 0 short
+     - not run
+     - not recorded
+     - run11
+   * - 30
+     - release 2.0 RTL with spares, strip cut under the east pair
+     - routed, slew ECO round, slack and electrical
+     - +18.3
+     - 0
+     - +4.5
+     - 0 short
+     - not run
+     - not recorded
+     - run11
+   * - 31
+     - release 2.0 RTL with spares
+     - slew ECO round with held lengths
+     - not run
+     - not run
+     - not run
+     - 0 short
+     - not run
+     - not recorded
+     - run11
+   * - 32
+     - release 2.0 RTL with spares, commit dc4c4c2
+     - routed repair stage, make signoff
+     - +36.3
+     - 0
+     - +12.4
+     - 0 short
+     - 0
+     - 8,726 (8,525 without spares)
+     - run11
