@@ -13,7 +13,8 @@ Release 2.0
 
 Release 2.0 keeps the ports, outline, pins and pin shapes of release 1.2, so the top takes its abstract as it
 took release 1.2's: sign-off's frozen check compares the ports, pins, pin order and outline with release 1.2's
-routed layout and finds no change. The register map and behaviour are release 1.2's (``REFRESH_THRESHOLD`` at
+routed layout and finds no change, and the LEF abstract that the view flow writes is identical, byte for byte,
+to the one that the same flow writes from release 1.2's layout at its commit. The register map and behaviour are release 1.2's (``REFRESH_THRESHOLD`` at
 0x34 and bit 3 ``REFRESH`` of ``IRQ_STATUS`` and ``IRQ_ENABLE``). Inside, the placement, clock trees and routing
 are new, so the timing models, the clock arrivals below and the GDS must be taken again, and the figures below
 replace release 1.2's.
@@ -118,9 +119,9 @@ mode. The top's logic and wires outside a copy must fit inside these, with each 
 drive it and each output loaded with at most 10 fF. The timing models give the block's own side of each port
 at SS, TT and FF. Read ``bchd_SS.lib``, ``bchd_TT.lib`` or ``bchd_FF.lib`` for the latest arrivals and the
 matching ``_min.lib`` for the earliest, since a model holds only one clock-to-output for each arc. The models
-carry the block's derates already. At SS and FF, ``make check-views`` on release 1.2's views (run 25) found
-every port's setup and hold slack at the top within 2.7 ps of the block's own timing of the same port, over
-3,168 checks a corner.
+carry the block's derates already. At SS and FF, ``make check-views`` on release 2.0's views (the layout of
+run 32) found every port's setup and hold slack at the top within 3.2 ps of the block's own timing of the same
+port, over 3,168 checks a corner, and the views' SPEF equals the sign-off's on all 70,755 nets.
 
 Scan
 ----

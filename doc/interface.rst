@@ -345,9 +345,9 @@ The registers sit on ``s_axil_aclk``. Addresses are byte addresses, and every re
 Unused bits read 0. Unmapped addresses read 0 and ignore writes. Every response is OKAY. The byte strobes apply
 to the writable registers, and only byte 0 holds writable bits. The counters wrap at 2^32.
 
-Bit 3 and ``REFRESH_THRESHOLD`` came with release 1.2, as an ECO. Firmware uses them to refresh a page before
-its codewords become uncorrectable: with ``THRESHOLD`` at 20, say, a codeword sent with ``corrected`` = 20 sets
-bit 3 and one with 19 does not. Writing 0 turns the feature off. Uncorrectable and framing-error codewords report
+Bit 3 and ``REFRESH_THRESHOLD`` came with release 1.2, as an ECO, and are in the RTL from release 2.0. Firmware
+uses them to refresh a page before its codewords become uncorrectable: with ``THRESHOLD`` at 20, say, a codeword
+sent with ``corrected`` = 20 sets bit 3 and one with 19 does not. Writing 0 turns the feature off. Uncorrectable and framing-error codewords report
 ``corrected`` = 0, so they never set bit 3, and since no codeword corrects more than 32 bits (e + f <= 32 when
 2e + f <= 48 and f <= 16), a threshold above 32 never sets it either. An erasure-overflow codeword that was
 corrected sets bit 3 like any other, together with bit 2. Bits 31:6 of ``REFRESH_THRESHOLD`` read 0 and ignore
