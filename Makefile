@@ -27,6 +27,11 @@ REPAIRED := $(LAYOUT_DIR)/8_repair
 FINAL := $(REPAIRED)
 GDS := $(FINAL).gds
 VIEWS_DIR := build/views
+# Release 1.2, whose routed layout is the start of the frozen check
+RELEASE_1_2 := d220836
+RELEASE_1_2_DIR := build/release_1_2
+RELEASE_1_2_DEF := $(RELEASE_1_2_DIR)/bchd.def
+RELEASE_1_2_SHA256 := c7333414a2d2a5fdbd52e6c3750dfa1d18b64bf4a8903b7462d396b5e290f763
 USAGE_CORRECTION := flow/technology/usage_correction.csv scripts/usage_correction.py scripts/rc_factors.py \
   scripts/rc_correlation.py
 
@@ -162,10 +167,6 @@ signoff: $(FINAL).odb $(GDS) $(RELEASE_1_2_DEF)
 # Release 1.2's routed layout, the start of the frozen check, rebuilt from its commit and held to the sha256 of
 # the signed-off DEF. Its make needs build/signoff to exist. The same copy of its files, with its patches
 # applied, must equal the head's RTL, testbench and design file.
-RELEASE_1_2 := d220836
-RELEASE_1_2_DIR := build/release_1_2
-RELEASE_1_2_DEF := $(RELEASE_1_2_DIR)/bchd.def
-RELEASE_1_2_SHA256 := c7333414a2d2a5fdbd52e6c3750dfa1d18b64bf4a8903b7462d396b5e290f763
 $(RELEASE_1_2_DEF):
 	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)/source/build/signoff $(RELEASE_1_2_DIR)/patched
 	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/source
