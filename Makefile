@@ -381,8 +381,9 @@ neighbour-occupancy: $(OCCUPANCY_DIR)/nets.csv
 
 # The sign-off's DRC on further draws of its windows, each in a folder of its own, and the windows they cover.
 # The draw favours windows with dense routing and follows the routed database, so a seed list covers what it
-# does only on the layout it was chosen on. Draws are independent: make -j4 runs four at a time.
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+# does only on the layout it was chosen on. Draws are independent: make -j4 runs four at a time. Seeds 1 to 48
+# with the sign-off's own draw judged every window of release 2.0 that holds cells (run 32's layout).
+DRC_SEEDS ?= $(shell seq 1 48)
 DRC_LEFS = $(shell python3 -c "import json; d = json.load(open('$(SETUP_DIR)/setup.json')); \
   print(' '.join(d['cell_lefs'] + d['macro_lefs']))")
 DRC_DIR := build/drc

@@ -178,7 +178,7 @@ Open items
    * - SRAM views
      - Typical-only views: SRAM timing and power are estimates, as above.
    * - DRC
-     - The sign-off's DRC judges sampled windows of the die. Twenty-eight draws on release 1.2's layout
-       judged 207 of the 216 windows, among them every window that the ECO changed and every one next to
-       those, with no judged marker. The other nine hold only signal wires over the slot SRAMs on the south
-       edge and have not been judged, so the top's full-chip DRC is the first to see them.
+     - The sign-off's DRC judges sampled windows of the die. Forty-nine draws on release 2.0's layout judged
+       204 of the 216 windows, every one that holds cells, with no judged marker. The other twelve hold only
+       signal wires over the slot SRAMs on the south edge and have not been judged, so the top's full-chip DRC
+       is the first to see them.

@@ -128,7 +128,7 @@ Release 1.2 figures from run 24, release 2.0 from run 32, both from the sign-off
      - 1.32% / 0.86%
    * - DRC
      - 0 judged markers, 207 of 216 windows over 28 draws
-     - 0 judged markers; further draws below
+     - 0 judged markers, 204 of 216 windows over 49 draws, every window with cells
    * - Layer RC correlation
      - 87.4%
      - 87.7%
@@ -196,9 +196,19 @@ The equivalence proof of the placed netlist against the RTL passed with the spar
 registers without pairing them one to one, and the spares drive no output. Sign-off's equivalence, RTL,
 structure and crossing checks passed with no entry for the spares.
 
+DRC windows
+-----------
+
+The sign-off's DRC runs the kit's deck on 44 of the die's 216 windows, drawn with a bias to dense routing. ``make
+-j4 drc-windows`` drew 48 more sets on run 32's layout (seeds 1 to 48, about 7 minutes each, four at a time).
+All 49 draws passed with no judged marker, and together they judged 204 windows, every one that holds cells.
+The 12 left hold only signal wires over the slot SRAMs, between them and the die's south edge. The last windows
+with cells to be drawn stood on the east edge (columns 17, rows 8 and 9, with 65 and 151 logic cells), which the
+draw's bias reaches rarely; seeds 42 to 48 judged them.
+
 What is open
 ------------
 
 The layer RC correlation stays at 87.7% against 90%, the best of any layout so far. It is in
 ``signoff/pending``. No attempt at it was made in this release. Hold at FF passes by 12.4 ps, into a slot SRAM
-whose views are typical only.
+whose views are typical only. The 12 DRC windows with wires alone over the slot SRAMs were never drawn.
