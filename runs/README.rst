@@ -340,3 +340,23 @@ physical tracks (record of runs 11 to 15).
      - 0
      - 8,726 (8,525 without spares)
      - run11
+   * - 33
+     - release 2.0 RTL with spares, commit c66d0e5
+     - clean make signoff, frozen start missing
+     - +36.3
+     - 0
+     - +12.4
+     - 0 short
+     - 0
+     - 8,726
+     - run11
+   * - 34
+     - release 2.0 RTL with spares, commit ae938cc
+     - clean make signoff, release check
+     - +36.3
+     - 0
+     - +12.4
+     - 0 short
+     - 0
+     - 8,726
+     - run11

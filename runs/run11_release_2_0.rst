@@ -1,4 +1,4 @@
-Runs 27 to 32: release 2.0, spare cells on release 1.2's outline
+Runs 27 to 34: release 2.0, spare cells on release 1.2's outline
 ===================================================================
 
 Release 2.0 builds ``bchd`` anew from the RTL of commit 2add29b, which has release 1.2's refresh threshold change
@@ -195,6 +195,19 @@ outside the SRAM halo, every input is on its cluster's tie net, and every output
 The equivalence proof of the placed netlist against the RTL passed with the spares in it. It compares the
 registers without pairing them one to one, and the spares drive no output. Sign-off's equivalence, RTL,
 structure and crossing checks passed with no entry for the spares.
+
+Runs 33 and 34: the release build
+---------------------------------
+
+Run 33, one ``make signoff`` from a clean clone of commit c66d0e5 into an empty build folder, rebuilt the same
+layout but failed the frozen check, which found no start DEF: the ``signoff`` rule named release 1.2's DEF
+through a variable that the Makefile set only further down, and make expands a rule's prerequisites where the
+rule stands, so the start was never built. Commit ae938cc moves the variables up. Run 34, a clean clone of that
+commit, built release 1.2's layout from its commit (sha256 checked, patches compared with the head), rebuilt
+release 2.0's final DEF exactly (sha256 c172f0660b19...) and gave SIGNOFF PASS with 29 checks passed (the lock
+check had nothing to compare outside the project's folder), the frozen check 4 of 4, every own check, the damaged
+spare check failing as it must, the stage margins, the repair area and the 12 refresh mutants, and stopped at the
+RC correlation (87.7%). It took 28.1 minutes beside other runs.
 
 DRC windows
 -----------
