@@ -360,3 +360,13 @@ physical tracks (record of runs 11 to 15).
      - 0
      - 8,726
      - run11
+   * - 35
+     - release 2.0 RTL with spares, commit bd32cb0
+     - make signoff on a new machine, empty build folder; hand-off, release check
+     - +36.3
+     - 0
+     - +12.4
+     - 0 short
+     - 0
+     - 8,726
+     - run11

@@ -209,6 +209,22 @@ check had nothing to compare outside the project's folder), the frozen check 4 o
 spare check failing as it must, the stage margins, the repair area and the 12 refresh mutants, and stopped at the
 RC correlation (87.7%). It took 28.1 minutes beside other runs.
 
+Run 35: the build on a new machine
+----------------------------------
+
+Run 35, one ``make signoff`` of commit bd32cb0 on a newly set-up machine into an empty build folder, built
+release 1.2's layout from its commit (sha256 c7333414a2d2... checked, patches compared with the head), rebuilt
+release 2.0's final DEF to the same sha256 as runs 32 and 34 (c172f0660b19...), and gave SIGNOFF PASS with 30
+checks passed, the frozen check 4 of 4 with no exception, every own check (scan shift through the 8 chains, the
+spare check 26 of 26 with the damaged input failing 12, stage margins, repair area, the 12 refresh mutants caught)
+and the RC correlation at 87.7% again. It took 72 minutes, against 28 for run 34: the sign-off's mutant check
+alone took 2,175 s and its RTL check 1,511 s, so this machine is slower than the one before.
+
+``make handoff`` on run 35's build wrote 43 files, the spare list (2,224 rows) among them. The four-copy check of
+the views passed, the largest difference between model and flat timing 3.11 ps (SS setup) against 5.0 ps, and the SPEF written with the views equals the sign-off's on all
+70,755 nets at every corner. ``signoff run signoff/bchd.toml --release`` on the
+same build gave SIGNOFF PASS with 30 checks passed.
+
 DRC windows
 -----------
 
