@@ -24,3 +24,4 @@ define mutant_benches
 done
 endef
 
+ECO_HOOKS := $(abspath tools/eco_hooks.tcl)
