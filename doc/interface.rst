@@ -335,12 +335,18 @@ The registers sit on ``s_axil_aclk``. Addresses are byte addresses, and every re
      - ``COUNTER_CLEAR``
      - WO
      - reads 0
-     - Writing 1 to bit 0 clears the five counters
+     - Writing 1 to bit 0 clears the five counters and, from release 2.1, ``CORRECTED_MAX``
    * - 0x34
      - ``REFRESH_THRESHOLD``
      - RW
      - 0
      - [5:0] ``THRESHOLD``
+   * - 0x38
+     - ``CORRECTED_MAX``
+     - RO
+     - 0
+     - [5:0] largest ``corrected`` field sent since the last register reset or ``COUNTER_CLEAR``
+       (release 2.1)
 
 Unused bits read 0. Unmapped addresses read 0 and ignore writes. Every response is OKAY. The byte strobes apply
 to the writable registers, and only byte 0 holds writable bits. The counters wrap at 2^32.
@@ -353,6 +359,16 @@ sent with ``corrected`` = 20 sets bit 3 and one with 19 does not. Writing 0 turn
 corrected sets bit 3 like any other, together with bit 2. Bits 31:6 of ``REFRESH_THRESHOLD`` read 0 and ignore
 writes. Release 1.1 reads 0 at 0x34 and ignores writes there, so firmware finds the feature by writing 0x3F,
 reading it back and then writing the threshold it wants.
+
+``CORRECTED_MAX`` comes with release 2.1, as a metal-only ECO on release 2.0's routed layout. Bits 5:0 hold the
+largest ``corrected`` field of the codewords sent since the last register reset or ``COUNTER_CLEAR``, and bits
+31:6 read 0. Writes to it are ignored. Firmware reads it to set ``REFRESH_THRESHOLD`` for each die from what that
+die actually corrects. It is updated by the same event as the counters, at the same ``s_axil_aclk`` edge: a
+codeword whose ``corrected`` field is larger than the value held replaces it, and one that is equal or smaller
+leaves it. Uncorrectable and framing-error codewords report ``corrected`` = 0, so they leave it as it is. A
+``COUNTER_CLEAR`` write returns it to 0 together with the counters. Release 2.0 reads 0 at 0x38 and ignores
+writes there, as at any unmapped address. Firmware that reads 0 there after codewords with corrections have been
+sent since the last clear or register reset knows that the register is absent.
 
 Each codeword sent updates the counters, ``LAST_STATUS`` and ``IRQ_STATUS`` once, when its beat 255 is accepted
 on the output. ``IRQ_STATUS`` bit 0 is set by a codeword with ``uncorrectable``, bit 1 by one with
@@ -397,6 +413,12 @@ Requests that meet
      - The read returns the value before the increment
    * - A ``COUNTER_CLEAR`` write in the cycle of an event
      - The counter takes the event's increment from 0, so the event is counted
+   * - A ``COUNTER_CLEAR`` write taking effect at the edge at which an event is applied
+     - ``CORRECTED_MAX`` takes that event's ``corrected`` field, as the counters take its increment from 0
+   * - A read of ``CORRECTED_MAX`` in the cycle of an update
+     - The read returns the value before the update
+   * - An event whose ``corrected`` field equals ``CORRECTED_MAX``
+     - ``CORRECTED_MAX`` keeps its value
    * - Write address before write data, write data before write address, or both together
      - Exactly one write, in the cycle the later part is accepted
    * - A read and a write of one register taking effect in the same cycle
@@ -429,8 +451,9 @@ reset value. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil
 high, so a transfer offered in the first cycle after the reset is accepted in that cycle. Codewords in
 flight continue undisturbed, but the codewords sent while the reset is asserted are not counted and set no
 ``IRQ_STATUS`` bit, and those landing while ``CTRL`` is at its reset value are decoded with ``ERASURE_EN`` = 1.
-``REFRESH_THRESHOLD`` returns to 0, so no codeword sets bit 3 until firmware writes it again. A core reset leaves
-``REFRESH_THRESHOLD``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` as they are.
+``REFRESH_THRESHOLD`` returns to 0, so no codeword sets bit 3 until firmware writes it again, and
+``CORRECTED_MAX`` returns to 0, so the codewords sent while the reset is asserted do not reach it either. A core
+reset leaves ``REFRESH_THRESHOLD``, ``CORRECTED_MAX``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` as they are.
 
 Test
 ----
