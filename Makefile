@@ -405,6 +405,7 @@ drc-windows: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc.done)
 # Hand-made mutants of the refresh logic, since the sign-off's draw of mutants falls on none of its lines. Each
 # mutant runs the tests in turn until one fails; the unchanged RTL runs them all.
 include tools/eco.mk
+include flow/eco/corrected_max.mk
 REFRESH_MUTANTS_DIR := build/refresh_mutants
 REFRESH_MUTANTS ?= tests/cases/refresh_mutants.tsv
 REFRESH_MUTANT_RUNS := refresh:15 collisions:13 registers:11 register_reset:9 core_reset:7

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Where an ECO changed the layout: the places of the cells it added and of those it removed."""
+"""Where an ECO changed the layout: the places of the cells it added and removed, or the wires of the nets it routed."""
 
 import argparse
 import json
@@ -38,20 +38,48 @@ def components(path):
     return cells, [int(value) / scale for value in die.groups()]
 
 
+def wire_points(path, names):
+    """Every route point of the named nets in a routed DEF, in microns."""
+    text = Path(path).read_text()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        fail(f"{path}: no NETS section")
+    points = []
+    found = set()
+    for block in section.group(1).split(";\n"):
+        match = re.match(r"\s*- (\S+)", block)
+        if not match or match.group(1).replace("\\", "") not in names:
+            continue
+        found.add(match.group(1).replace("\\", ""))
+        x = y = None
+        for first, second in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", block.partition("+ ROUTED")[2]):
+            x = x if first == "*" else int(first)
+            y = y if second == "*" else int(second)
+            points.append([round(x / units, 3), round(y / units, 3)])
+    missing = set(names) - found
+    if missing:
+        fail(f"{path}: no net {sorted(missing)[0]}")
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--json", required=True)
+    parser.add_argument("--nets", help="nets that a metal-only ECO routed: their wires are the change")
     args = parser.parse_args()
 
     start, die = components(args.start)
     final, _ = components(args.final)
     added = [cell for name, cell in final.items() if name not in start]
     removed = [cell for name, cell in start.items() if name not in final]
-    if not added and not removed:
-        fail("the two layouts hold the same cells")
     points = [[round(cell[1], 3), round(cell[2], 3)] for cell in added + removed]
+    if args.nets:
+        points += wire_points(args.final, set(Path(args.nets).read_text().split()))
+    if not points:
+        fail("the two layouts hold the same cells and no routed net is named")
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
     area = {"die": die, "added": len(added), "removed": len(removed), "points": points}

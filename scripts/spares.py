@@ -290,6 +290,49 @@ def share_reach(distances, share):
     return float(ordered[max(0, math.ceil(share * len(ordered)) - 1)]) if len(ordered) else math.inf
 
 
+def read_assignment(path):
+    """Used spares with the pins that the ECO connects and those that it leaves on the tie net."""
+    try:
+        lines = [line.split("\t") for line in Path(path).read_text().splitlines()
+                 if line and not line.startswith("#")]
+    except OSError as error:
+        raise Unusable(f"{path}: {error.strerror}") from None
+    if not lines or lines[0][:4] != ["gate", "function", "spare", "cell"]:
+        raise Unusable(f"{path}: not an assignment table")
+    used = {}
+    for fields in lines[1:]:
+        gate, function, spare, cell, _, _, links, ties = fields[:8]
+        inputs = [link.split("=")[0] for link in links.split() if "=" in link]
+        output = next(link.split(">")[1] for link in links.split() if ">" in link)
+        tied = [tie.split("=")[0] for tie in ties.split(",") if tie != "-"]
+        used[spare] = {"gate": gate, "function": function, "cell": cell, "inputs": inputs, "output": output,
+                       "tied": tied}
+    return used
+
+
+def used_connections(design, cells, name, use, prefix):
+    """What is wrong with a used spare's connections against its gate in the assignment."""
+    problems = []
+    if design.components[name]["master"] != use["cell"]:
+        problems.append(f"{name} is {design.components[name]['master']}, assigned {use['cell']}")
+    for pin, direction in cells[design.components[name]["master"]]["pins"].items():
+        if pin in SUPPLY_PINS or pin == "CLK":
+            continue
+        net = design.net_of.get((name, pin))
+        if pin in use["tied"]:
+            if net != prefix + "_low":
+                problems.append(f"{name} {pin} on {net}, assigned to its tie")
+        elif direction == "INPUT" and pin in use["inputs"] + (["SE", "SI"] if use["function"] == "FLOP" else []):
+            if net is None or net.startswith(PREFIX):
+                problems.append(f"{name} {pin} {'open' if net is None else 'still on ' + net}")
+        elif direction == "OUTPUT":
+            if net != use["output"]:
+                problems.append(f"{name} {pin} on {net}, assigned {use['output']}")
+        else:
+            problems.append(f"{name} {pin} is in no connection of {use['gate']}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="design", required=True, help="placed or routed DEF")
@@ -298,6 +341,8 @@ def main():
     parser.add_argument("--csv", help="spare list out")
     parser.add_argument("--json", help="figures and checks out")
     parser.add_argument("--damage", help="edits to the design before the checks, to show them failing")
+    parser.add_argument("--assignment", help="spares that a metal-only ECO used (eco/*/assignment.tsv): each is held "
+                        "to its new connections, and the bars are measured on the free spares")
     arguments = parser.parse_args()
 
     try:
@@ -311,6 +356,7 @@ def main():
         edits = read_damage(arguments.damage) if arguments.damage else []
         design = read_design(arguments.design, cells)
         damage(design, cells, edits)
+        used = read_assignment(arguments.assignment) if arguments.assignment else {}
     except Unusable as error:
         print(f"spares: {error}", file=sys.stderr)
         sys.exit(2)
@@ -372,9 +418,15 @@ def main():
     present = [name for name in plan if name in design.components and split_name(name)[1] in PARTS]
     wrong = defaultdict(list)
     members = defaultdict(set)
+    wrong_use = []
     for name in present:
         prefix, part = split_name(name)
         kind = PARTS[part][0]
+        if name in used:
+            wrong_use += used_connections(design, cells, name, used[name], prefix)
+            for pin in used[name]["tied"]:
+                members[prefix + "_low"].add((name, pin))
+            continue
         for pin, direction in cells[design.components[name]["master"]]["pins"].items():
             if pin in SUPPLY_PINS or (kind == "flop" and pin == "CLK"):
                 continue
@@ -406,6 +458,11 @@ def main():
             wrong["tie nets"].append(f"{net} also on {listing(foreign, 3)}")
         if net not in drivers:
             wrong["tie nets"].append(f"{net} undriven")
+    if used:
+        missing_use = [name for name in used if name not in present]
+        checks.report("used spares as assigned", not wrong_use and not missing_use,
+                      listing(wrong_use + [f"{name} missing" for name in missing_use]) or
+                      f"{len(used)} spares, each on the connections of its gate")
     flop_names = [name for name in present if PARTS[split_name(name)[1]][0] == "flop"]
     for group, whole in (("gate inputs tied low", "every input on its cluster's low net"),
                          ("flop D, SE and SI tied low", f"{len(flop_names)} flops on their cluster's flop_low net"),
@@ -487,7 +544,8 @@ def main():
 
     # Distances from unit cells to the nearest spare of each kind
     targets = defaultdict(list)
-    for name in placed:
+    free = [name for name in placed if name not in used]
+    for name in free:
         point = centre(design.components[name], cells)
         targets[kind_of[name]].append(point)
         if name in clock_of:
@@ -532,8 +590,9 @@ def main():
         checks.report(f"{unit} 90% near every kind", *bar(unit, NEAREST_KINDS, UNIT_REACH_MOST, 1))
 
     # Capacity around u_regs
-    spacing = nearest([centre(design.components[name], cells) for name in placed], unit_points["u_regs"])
-    near = [name for name, distance in zip(placed, spacing) if distance <= CAPACITY_RADIUS]
+    spacing = nearest([centre(design.components[name], cells) for name in free], unit_points["u_regs"])
+    near = [name for name, distance in zip(free, spacing) if distance <= CAPACITY_RADIUS]
+    figures["used"] = {"spares": len(used), "free": len(free)}
     figures["capacity"] = {}
     for label, kinds, clock, minimum in CAPACITY:
         count = sum(1 for name in near if kind_of[name] in kinds and (clock is None or clock_of.get(name) == clock))

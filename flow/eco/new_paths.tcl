@@ -20,11 +20,13 @@ read_sdc $::env(SDC)
 # flops and the register chain's scan_out in shift
 set new_flops [lmap entry $eco_flops { lindex $entry 0 }]
 set changed [lmap entry $eco_changed { lindex $entry 0 }]
+set scan_after [expr {[info exists eco_scan_after] ? $eco_scan_after : {}}]
 if {$::env(MODE) eq "func"} {
   set ends [get_pins [lmap name [concat $new_flops $changed] { string cat $name /D }]]
   set starts [get_pins [lmap name $new_flops { string cat $name /CLK }]]
 } else {
-  set ends [concat [get_pins [lmap name $new_flops { string cat $name /SI }]] [get_ports {scan_out[7]}]]
+  set ends [concat [get_pins [lmap name [concat $new_flops $scan_after] { string cat $name /SI }]] \
+    [get_ports {scan_out[7]}]]
   set starts {}
 }
 
