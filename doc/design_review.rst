@@ -306,3 +306,107 @@ specification carries every fix. Runs 27 onwards are release 2.0's runs in the r
      - A BUFx4 and an INVx2 in each cluster drive larger loads, and pairs of spare buffers give delay. Power and
        IR drop are analysed on the layout with spares. No hold cell is added.
      - Sign-off's power and IR checks
+
+Release 2.1
+-----------
+
+The plan of the CORRECTED_MAX metal-only ECO was reviewed after its first draft and before the first whole
+sign-off, by one reader who had no part in the change and had only the requirements, the specification, the
+interface and the plan. The reader worked the cases by hand. Findings E1 to E15 are that review's. Runs 36 to 38
+had run on the earlier plans by then (the run record of release 2.1 gives them), and the plan now carries every
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - major
+     - If ``ar_held`` stayed high while a read response waits, the read data OR would add a new maximum to held
+       data.
+     - ``ar_held`` is high for exactly one cycle after each address is taken, since ``s_axil_arready`` stays low
+       until the response is taken. The plan says so.
+     - Sign-off equiv and rtl checks against the patched RTL, the ``registers`` and ``collisions`` runs
+   * - E2
+     - major
+     - A clear held while ``s_axil_bready`` is low would clear again at a later event.
+     - ``write_fire`` is high for one cycle, because both holding flops drop with it.
+     - Sign-off rtl check, ``collisions`` (clears one edge before and after an event)
+   * - E3
+     - minor
+     - The plan's gate counts did not add up.
+     - Counted again from the gate list and the assignment.
+     - ECO plan tables
+   * - E4
+     - major
+     - Bits 0 and 4 of ``corrected_step`` carry two and three new loads, not one, on small gates.
+     - The plan says so. The assignment weighs wire on a start net three times, which put each tap within a few
+       microns of its gate.
+     - Sign-off electrical check (slew) in both modes at three corners
+   * - E5
+     - minor
+     - The launching clock of ``event_status`` was not given.
+     - Both ``event_valid`` and ``event_status`` are ``s_axil_aclk`` flops.
+     - Sign-off slack check
+   * - E6
+     - major
+     - Some new paths have one or two gates, and no spare was kept for a hold fix.
+     - The plan lists the short paths. A hold fix would use free buffers by wiring.
+     - Sign-off hold in both modes at three corners, the ECO's new-path report
+   * - E7
+     - major
+     - Rerouted start nets change existing paths too.
+     - The sign-off times every path, not only the new ones.
+     - Sign-off slack and electrical checks
+   * - E8
+     - major
+     - The spare check would fail on the used spares, and the free ones could miss the distance bars.
+     - The spare check takes the assignment and holds each used spare to it. The assignment takes a spare only
+       where the free ones still meet the bars around ``u_regs``, and every bar is measured on the free spares.
+     - ``make eco-own-checks`` (spare check on the ECO's DEF, 27 checks)
+   * - E9
+     - minor
+     - Only the later flop's clock leaf was compared, and hops were not shown to be consecutive.
+     - Hops are taken from consecutive pairs of the chain file, and both ends' leaves are compared. One hop
+       (``max5``) has its earlier flop on another leaf.
+     - Scan shift simulation on the ECO's chain file, sign-off hold in shift at FF
+   * - E10
+     - minor
+     - M1 was counted as changed though the router draws no M1 wire, and the held list was stated, not measured.
+     - M1 changes with the lower enclosures of the new V1 vias. make writes the changed and held layers from the
+       old and new wires of every routed net, and the frozen check compares the held ones.
+     - Frozen check, ``changed_layers.txt`` in the hand-off
+   * - E11
+     - note
+     - ``>=`` in place of ``>`` cannot be caught.
+     - It is equivalent and is left out of the mutant list with its reason.
+     - Equivalence proof of that mutant in the testbench work
+   * - E12
+     - minor
+     - Codewords sent in the register reset must not count, and an event at the release edge was not planned.
+     - The ``register_reset`` run sends codewords during the reset and reads 0x38 in the first cycle after it.
+       A sweep of the release edge around an event was not added.
+     - ``register_reset``; the release-edge sweep stays open
+   * - E13
+     - minor
+     - No access to 0x38 in the first cycle after a core reset.
+     - The ``core_reset`` run holds the value across a reset that drops a codeword. The first-cycle access after
+       a core reset reads ``REFRESH_THRESHOLD`` only.
+     - ``core_reset``; the first-cycle read of 0x38 stays open
+   * - E14
+     - minor
+     - The new flops keep their spare names, and the gate list resolves differently in the two netlists.
+     - One gate list gives both the layout edit and the netlist twin, and the sign-off matches the flops by
+       function.
+     - Sign-off equiv and rtl checks
+   * - E15
+     - minor
+     - Hand-off views, the run record and a read of 0x38 at a clear's edge were not planned.
+     - make handoff runs on the ECO's layout with the spare list and the changed layers. The run record is
+       release 2.1's. The read at a clear's edge returns the value before, as for any register.
+     - ``make handoff``, ``collisions`` (a clear and a read of 0x38 in one cycle)

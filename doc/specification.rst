@@ -963,6 +963,10 @@ Luoyang-BCHD interface by someone other than the RTL's author. Its runs:
      - ``REFRESH_THRESHOLD`` and the ``REFRESH`` interrupt: reset value and read-back, threshold 0, every
        corrected count at and below the threshold, uncorrectable and framing-error codewords, erasure overflow,
        W1C, ``irq`` with and without enable, and the meeting cases of the interface
+   * - corrected_max
+     - Release 2.1's ``CORRECTED_MAX``: new maxima, equal and smaller values, uncorrectable and framing-error
+       codewords, ignored writes and bits 31:6. It runs with the refresh test in one bench run, since the
+       sign-off allows twelve
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage and mutants, the equivalence check,
 clock-domain crossings, setup and hold in both modes at SS and FF with extracted parasitics and 5% OCV, port
@@ -996,3 +1000,15 @@ from the freeze on. When make builds release 1.2's layout from its commit, it al
 to that commit's files and compares the result with the head's RTL, testbench and design file, file by file.
 Release 1.2's patches, its ECO configuration and its edit script leave the head and stay at release 1.2's commit.
 The general ECO round stays, for the next change.
+
+Release 2.1 adds ``CORRECTED_MAX`` at 0x38 as a metal-only ECO on release 2.0's final layout, and leaves the
+frozen RTL, testbench and layout scripts of release 2.0 as they are. The register holds the largest ``corrected``
+field sent since the last register reset or ``COUNTER_CLEAR`` and is updated by the counters' event, as the
+interface document gives it. Its RTL, testbench and design file changes are patches in ``eco/corrected_max/``,
+which make applies to a copy. The change is built from spare cells by wiring alone, on the plan in the
+CORRECTED_MAX metal-only ECO document, and ``signoff/bchd_corrected_max.toml`` signs it off against release
+2.0's layout with every cell, place, fill and clock tree kept and layers V4 to M9 held. The testbench gains the
+``corrected_max`` test and cases in ``collisions``, ``register_reset``, ``core_reset`` and ``registers``. Twenty
+hand-made mutants of the new logic run in ``make signoff`` beside the refresh mutants. A twenty-first, ``>=`` in
+place of ``>`` in the comparison, is left out because it is equivalent: on an equal value it writes back the value
+already held.
