@@ -154,15 +154,19 @@ picture-routed: $(FINAL).png
 doc-images: $(FINAL).png
 	convert $< -resize 640x -colors 256 doc/images/bchd_routed.png
 
-# Whole sign-off of the routed layout against release 1.2's outline and pins, the own checks on its netlist and
-# DEF, the spare check on a damaged copy, the stage margins, the repair-area breakdown and the hand-made refresh
-# mutants. The layer RC correlation runs last, and fails while its target is missed.
-signoff: $(FINAL).odb $(GDS) $(RELEASE_1_2_DEF)
+# Whole sign-off of release 2.0's routed layout against release 1.2's outline and pins, the own checks on its
+# netlist and DEF, the spare check on a damaged copy, the stage margins, the repair-area breakdown and the
+# hand-made refresh mutants. Then the whole sign-off of the CORRECTED_MAX ECO against release 2.0's layout, its
+# own checks, mutants, new paths and DRC windows. The layer RC correlations run last, and fail while the target
+# is missed.
+signoff: $(FINAL).odb $(GDS) $(RELEASE_1_2_DEF) $(ECO_LAYOUT).odb $(ECO_GDS) $(ECO_DESIGN) $(ECO_TWIN)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_ROUTED=--routed
 	$(MAKE) spares-damaged CHECK_DEF=$(FINAL).def
 	$(MAKE) stage-margins repair-area refresh-mutants
-	$(MAKE) rc-correlation
+	signoff run $(ECO_CONFIG)
+	$(MAKE) eco-own-checks eco-mutants eco-new-paths eco-drc-windows
+	status=0; $(MAKE) rc-correlation || status=1; $(MAKE) eco-rc-correlation || status=1; exit $$status
 
 # Release 1.2's routed layout, the start of the frozen check, rebuilt from its commit and held to the sha256 of
 # the signed-off DEF. Its make needs build/signoff to exist. The same copy of its files, with its patches
@@ -281,13 +285,16 @@ own-checks: scan-shift reset-x check-targets spares
 # Sign-off groups that need only the sources, and the early check of the placed layout
 SIGNOFF_CONFIG := signoff/bchd.toml
 
-.PHONY: model-test signoff-sources signoff-early test ci-sources ci-layout
+.PHONY: model-test signoff-sources signoff-early test ci-model ci-mutants ci-coverage ci-bench ci-eco ci-layout
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
+# The checks that need only the sources, each group in its own run and folder, so that they can go side by side
+SOURCE_GROUPS := lock,design,bench coverage mutants
+signoff-sources: $(foreach group,$(SOURCE_GROUPS),signoff-sources-$(subst $(comma),-,$(group)))
+signoff-sources-%:
+	signoff run $(SIGNOFF_CONFIG) --only $(subst -,$(comma),$*) --out build/signoff/sources_$*
 
 signoff-early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
@@ -300,11 +307,22 @@ define timed
 endef
 
 test:
-	$(MAKE) --no-print-directory --output-sync=recurse -j2 ci-sources ci-layout
+	$(MAKE) --no-print-directory --output-sync=recurse -j6 ci-model ci-mutants ci-coverage ci-bench ci-eco ci-layout
 
-ci-sources:
+ci-model:
 	$(call timed,model-test)
-	$(call timed,signoff-sources)
+
+ci-mutants:
+	$(call timed,signoff-sources-mutants)
+
+ci-coverage:
+	$(call timed,signoff-sources-coverage)
+
+ci-bench:
+	$(call timed,signoff-sources-lock-design-bench)
+
+ci-eco:
+	$(call timed,eco-sources-signoff)
 
 ci-layout:
 	$(call timed,synth)
@@ -418,14 +436,16 @@ refresh-mutants: design.json $(RTL) $(REFRESH_MUTANTS) scripts/refresh_mutants.p
 
 .PHONY: refresh-mutants
 
-# Hand-off views, their check at a top, and the hand-off folder of the routed layout
-HANDOFF_LAYOUT := $(FINAL)
-HANDOFF_GDS := $(GDS)
-HANDOFF_CONFIG := bchd
-HANDOFF_RC_DIR := $(RC_DIR)
+# Hand-off views, their check at a top, and the hand-off folder of the released layout, which is the ECO's from
+# release 2.1. The spare list marks the spares that the ECO used.
+HANDOFF_LAYOUT := $(ECO_LAYOUT)
+HANDOFF_GDS := $(ECO_GDS)
+HANDOFF_CONFIG := bchd_corrected_max
+HANDOFF_RC_DIR := $(ECO_DIR)/rc_correlation
 HANDOFF_SPARES := $(SPARES_DIR)/final/spares.csv
-$(HANDOFF_SPARES): $(FINAL).def $(PLACED)_spares.tsv scripts/spares.py
+HANDOFF_ECO := $(ECO_LAYERS) $(ECO_ABSTRACT)
+$(HANDOFF_SPARES): $(ECO_LAYOUT).def $(PLACED)_spares.tsv $(ECO_ASSIGNMENT) scripts/spares.py
 	@mkdir -p $(@D)
-	python3 scripts/spares.py --def $(FINAL).def --planned $(PLACED)_spares.tsv --setup $(SETUP_DIR)/setup.json \
-	  --csv $@.part --json $(@D)/spares.json && mv $@.part $@
+	python3 scripts/spares.py --def $(ECO_LAYOUT).def --planned $(PLACED)_spares.tsv --setup $(SETUP_DIR)/setup.json \
+	  --assignment $(ECO_ASSIGNMENT) --csv $@.part --json $(@D)/spares.json && mv $@.part $@
 include flow/handoff.mk

@@ -73,9 +73,10 @@ spef-against-signoff: $(VIEWS_DIR)/spef_against_signoff.txt
 # Hand-off folder: the checked views, the technology set-up, the cell lists with the spare list, the
 # correlation records and their figures, and a manifest. Nothing here is committed.
 handoff: $(CHECK_VIEWS_DIR)/result.txt $(VIEWS_DIR)/spef_against_signoff.txt $(HANDOFF_RC_DIR)/nets.csv \
-  $(MARGIN_DIR)/signoff_endpoints.csv $(HANDOFF_SPARES)
+  $(MARGIN_DIR)/signoff_endpoints.csv $(HANDOFF_SPARES) $(HANDOFF_ECO)
 	python3 scripts/handoff.py --views $(VIEWS_DIR) --check $(CHECK_VIEWS_DIR)/result.txt --setup $(SETUP_DIR) \
-	  --def $(HANDOFF_LAYOUT).def --spares $(HANDOFF_SPARES) --record runs/rc_correlation.rst runs/stage_margins.rst \
+	  --def $(HANDOFF_LAYOUT).def --spares $(HANDOFF_SPARES) $(if $(HANDOFF_ECO),--eco $(HANDOFF_ECO)) \
+	  --record runs/rc_correlation.rst runs/stage_margins.rst \
 	  --figures $(HANDOFF_RC_DIR)/nets.csv $(MARGIN_DIR)/signoff_endpoints.csv $(PLACED)_endpoints.csv $(CTS)_endpoints.csv \
 	    $(GLOBAL_ROUTE)_endpoints.csv $(VIEWS_DIR)/spef_against_signoff.txt $(CHECK_VIEWS_DIR)/result.txt \
 	  --out $(HANDOFF_DIR)

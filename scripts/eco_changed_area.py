@@ -63,12 +63,30 @@ def wire_points(path, names):
     return points
 
 
+def wire_layers(path, names):
+    """Metal and cut layers of the named nets' wires: each via counts with its cut and both metals."""
+    text = Path(path).read_text()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    layers = set()
+    for block in section.group(1).split(";\n"):
+        match = re.match(r"\s*- (\S+)", block)
+        if not match or match.group(1).replace("\\", "") not in names:
+            continue
+        routing = block.partition("+ ROUTED")[2]
+        layers |= set(re.findall(r"(?:ROUTED|NEW) (M\d)", " + ROUTED" + routing))
+        for low, high in re.findall(r"\) VIA(\d)(\d)\b", routing):
+            layers |= {f"M{low}", f"V{low}", f"M{high}"}
+    return layers
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--json", required=True)
     parser.add_argument("--nets", help="nets that a metal-only ECO routed: their wires are the change")
+    parser.add_argument("--layers", help="write the layers that the routed nets' old and new wires use, and the "
+                        "routing and cut layers that they leave alone, to this file")
     args = parser.parse_args()
 
     start, die = components(args.start)
@@ -80,6 +98,16 @@ def main():
         points += wire_points(args.final, set(Path(args.nets).read_text().split()))
     if not points:
         fail("the two layouts hold the same cells and no routed net is named")
+    if args.layers:
+        if not args.nets:
+            fail("--layers needs --nets")
+        names = set(Path(args.nets).read_text().split())
+        changed = wire_layers(args.start, names) | wire_layers(args.final, names)
+        stack = [f"{kind}{index}" for index in range(1, 10) for kind in ("M", "V")][:-1]
+        held = [layer for layer in stack if layer not in changed]
+        order = [layer for layer in stack if layer in changed]
+        Path(args.layers).write_text(f"changed {' '.join(order)}\nheld {' '.join(held)}\n")
+        print(f"eco area: wires of the routed nets on {' '.join(order)}, nothing on {' '.join(held)}")
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
     area = {"die": die, "added": len(added), "removed": len(removed), "points": points}

@@ -231,6 +231,7 @@ def main():
     parser.add_argument("--record", type=Path, nargs="+", required=True, help="correlation records")
     parser.add_argument("--figures", type=Path, nargs="*", default=[], help="figures of the records")
     parser.add_argument("--spares", type=Path, required=True, help="spare list of the routed layout")
+    parser.add_argument("--eco", type=Path, nargs="*", default=[], help="ECO records: changed layers, abstract check")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -239,7 +240,7 @@ def main():
         for name in SETUP_FILES:
             if not (arguments.setup / name).is_file():
                 raise Refused(f"{arguments.setup / name} is missing, run make setup")
-        for path in arguments.record + arguments.figures + [arguments.spares]:
+        for path in arguments.record + arguments.figures + [arguments.spares] + arguments.eco:
             if not path.is_file():
                 raise Refused(f"{path} is missing")
         setup = json.loads((arguments.setup / "setup.json").read_text())
@@ -262,6 +263,8 @@ def main():
         copy(path, out / "records" / path.name)
     for path in arguments.figures:
         copy(path, out / "records" / "figures" / path.name)
+    for path in arguments.eco:
+        copy(path, out / "eco" / path.name)
 
     commit, changed = git_state(Path(__file__).resolve().parent.parent)
     files = [{"path": str(path.relative_to(out)), "sha256": sha256(path), "bytes": path.stat().st_size}

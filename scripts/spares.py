@@ -604,14 +604,15 @@ def main():
     if arguments.csv:
         with open(arguments.csv, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["name", "kind", "cell", "cluster", "clock", "x", "y"])
+            writer.writerow(["name", "kind", "cell", "cluster", "clock", "x", "y", "use"])
             for name in spares:
                 component = design.components[name]
                 prefix = split_name(name)[0]
                 cluster = plan[name]["cluster"] if name in plan else int(prefix[len(PREFIX):]) if prefix else "-"
                 clock = (clock_of.get(name) or "none") if name in clock_of else "-"
                 point = [f"{value:.3f}" for value in centre(component, cells)] if name in placed else ["", ""]
-                writer.writerow([name, kind_of[name], component["master"], cluster, clock, *point])
+                use = f"{used[name]['gate']} ({used[name]['function']})" if name in used else "free"
+                writer.writerow([name, kind_of[name], component["master"], cluster, clock, *point, use])
     failed = checks.failed()
     figures["checks"] = checks.results
     figures["verdict"] = "FAIL" if failed else "PASS"

@@ -102,6 +102,36 @@ eco_rc_variables = RC_LAYOUT=$(ECO_LAYOUT) RC_DIR=$(ECO_DIR)/rc_correlation OCCU
 eco-rc-correlation: $(ECO_LAYOUT).odb
 	$(MAKE) --no-print-directory rc-correlation $(eco_rc_variables)
 
+# Layers that the ECO changed and held, from the old and new wires of the routed nets
+ECO_LAYERS := $(ECO_DIR)/changed_layers.txt
+$(ECO_LAYERS): $(ECO_LAYOUT).def $(ECO_PLAN)/nets.txt scripts/eco_changed_area.py
+	python3 scripts/eco_changed_area.py --start $(FINAL).def --final $(ECO_LAYOUT).def --nets $(ECO_PLAN)/nets.txt \
+	  --json $(ECO_DIR)/changed.json --layers $@
+
+# Release 2.0's abstract, written as the hand-off writes it, against the ECO's: the controller's top places the
+# block by it, so a metal-only change must leave it as it was
+RELEASE_2_0_VIEWS := build/views_2_0
+$(RELEASE_2_0_VIEWS)/bchd.lef: $(FINAL).def $(SETUP) flow/views.tcl
+	rm -rf $(@D) && mkdir -p $(@D)/work
+	env SETUP_TCL=$(abspath $(SETUP)) IN=$(abspath $(FINAL)) VIEWS=$(abspath $(@D)) WORK=$(abspath $(@D))/work \
+	  STEP=layout CORNER=SS openroad -no_init -threads 4 -exit flow/views.tcl > $(@D)/work/layout.log 2>&1 \
+	  || { tail -20 $(@D)/work/layout.log; exit 1; }
+ECO_ABSTRACT := $(ECO_DIR)/abstract.txt
+$(ECO_ABSTRACT): $(RELEASE_2_0_VIEWS)/bchd.lef $(VIEWS_DIR)/views.sha256
+	cmp $(RELEASE_2_0_VIEWS)/bchd.lef $(VIEWS_DIR)/bchd.lef
+	echo "bchd.lef equals release 2.0's, sha256 $$(sha256sum < $(VIEWS_DIR)/bchd.lef | cut -c1-64)" > $@
+	cat $@
+eco-abstract: $(ECO_ABSTRACT)
+
+# The estimate and extraction alone, for the hand-off's figures. The make below has RC_DIR set to the ECO's
+# folder and builds the file by the top Makefile's rule, so this rule must not stand there too.
+ifneq ($(RC_DIR),$(ECO_DIR)/rc_correlation)
+$(ECO_DIR)/rc_correlation/nets.csv: $(ECO_LAYOUT).odb
+	$(MAKE) --no-print-directory $@ $(eco_rc_variables)
+endif
+
+.PHONY: eco-abstract
+
 # The sign-off's DRC on further draws of its windows over the ECO's layout, until every window that holds a wire
 # of a changed net has been judged
 ECO_DRC_DIR := $(ECO_DIR)/drc
