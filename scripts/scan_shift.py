@@ -46,9 +46,11 @@ def read_chains(path):
     return chains
 
 
-def scan_flop_count(netlist):
-    """Scan flops of the netlist, without the spare flops, which stand outside the chains."""
-    return len(re.findall(r"^\s*SDFH\w+\s+(?!spare_)", Path(netlist).read_text(), re.M))
+def scan_flop_count(netlist, chained_names=()):
+    """Scan flops of the netlist, without the spare flops that stand outside the chains. A spare flop that an ECO
+    spliced into a chain counts."""
+    names = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)", Path(netlist).read_text(), re.M)
+    return sum(1 for name in names if not name.startswith("spare_") or name in chained_names)
 
 
 def schedule(chains):
@@ -196,7 +198,7 @@ def bench(arguments):
     chains = read_chains(arguments.chains)
     netlist = Path(arguments.netlist).resolve()
     chained = sum(chain["length"] for chain in chains)
-    flops = scan_flop_count(netlist)
+    flops = scan_flop_count(netlist, {flop for chain in chains for flop in chain["flops"]})
     if flops != chained:
         raise SystemExit(f"{netlist} has {flops} scan flops, the chain list {chained}")
     models = write_flavour_models(netlist, arguments.cell_models, arguments.memories, out)
