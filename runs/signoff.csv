@@ -12,3 +12,16 @@ bchd,setup_slack_ns,0.036305
 bchd,synth_cells,55805
 bchd,timed_endpoints,34117
 bchd,wire_length_um,502145
+bchd_corrected_max,bench_codeword_cycles,1066
+bchd_corrected_max,cell_area_um2,8725.97
+bchd_corrected_max,core_area_um2,19017.8
+bchd_corrected_max,die_area_um2,19630.5
+bchd_corrected_max,excepted_endpoints,0
+bchd_corrected_max,exceptions,4
+bchd_corrected_max,hold_slack_ns,0.012411
+bchd_corrected_max,period_ns,1.176
+bchd_corrected_max,power_mw,52.3716
+bchd_corrected_max,setup_slack_ns,0.036305
+bchd_corrected_max,synth_cells,55877
+bchd_corrected_max,timed_endpoints,34141
+bchd_corrected_max,wire_length_um,503012
