@@ -154,6 +154,10 @@ picture-routed: $(FINAL).png
 doc-images: $(FINAL).png
 	convert $< -resize 640x -colors 256 doc/images/bchd_routed.png
 
+# The ECO flow, whose layout the whole sign-off below also needs
+include tools/eco.mk
+include flow/eco/corrected_max.mk
+
 # Whole sign-off of release 2.0's routed layout against release 1.2's outline and pins, the own checks on its
 # netlist and DEF, the spare check on a damaged copy, the stage margins, the repair-area breakdown and the
 # hand-made refresh mutants. Then the whole sign-off of the CORRECTED_MAX ECO against release 2.0's layout, its
@@ -422,8 +426,6 @@ drc-windows: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc.done)
 
 # Hand-made mutants of the refresh logic, since the sign-off's draw of mutants falls on none of its lines. Each
 # mutant runs the tests in turn until one fails; the unchanged RTL runs them all.
-include tools/eco.mk
-include flow/eco/corrected_max.mk
 REFRESH_MUTANTS_DIR := build/refresh_mutants
 REFRESH_MUTANTS ?= tests/cases/refresh_mutants.tsv
 REFRESH_MUTANT_RUNS := refresh:15 collisions:13 registers:11 register_reset:9 core_reset:7

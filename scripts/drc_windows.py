@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--json", help="write each run's windows here")
     parser.add_argument("--changed", help="places of the cells that an ECO changed (scripts/eco_changed_area.py); "
                         "every window that holds one, and each of its neighbours, must have been judged")
+    parser.add_argument("--inner-only", action="store_true", help="only the windows that hold a change must have "
+                        "been judged, as for the wires of a metal-only ECO; those around it are reported")
     args = parser.parse_args()
 
     covered = {}
@@ -107,7 +109,7 @@ def main():
         print("  " + "\n  ".join("".join("#" if (c, r) in inner & union else "o" if (c, r) in inner
                                           else "+" if (c, r) in around & union else "-" if (c, r) in around else "."
                                           for c in range(args.columns)) for r in reversed(range(args.rows))))
-        if (inner | around) - union:
+        if (inner if args.inner_only else inner | around) - union:
             passed = False
     if not passed:
         sys.exit(1)

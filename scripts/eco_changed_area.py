@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", re.M | re.S)
+STEP = 2.0
 PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
@@ -52,11 +53,22 @@ def wire_points(path, names):
         if not match or match.group(1).replace("\\", "") not in names:
             continue
         found.add(match.group(1).replace("\\", ""))
-        x = y = None
-        for first, second in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", block.partition("+ ROUTED")[2]):
-            x = x if first == "*" else int(first)
-            y = y if second == "*" else int(second)
-            points.append([round(x / units, 3), round(y / units, 3)])
+        for statement in re.split(r"\bNEW\b", block.partition("+ ROUTED")[2]):
+            x = y = None
+            last = None
+            for first, second in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", statement):
+                x = x if first == "*" else int(first)
+                y = y if second == "*" else int(second)
+                point = (x / units, y / units)
+                # Points along a long segment too, so that every window it crosses counts
+                if last is not None:
+                    steps = int(max(abs(point[0] - last[0]), abs(point[1] - last[1])) // STEP)
+                    for step in range(1, steps + 1):
+                        share = step / (steps + 1)
+                        points.append([round(last[0] + share * (point[0] - last[0]), 3),
+                                       round(last[1] + share * (point[1] - last[1]), 3)])
+                points.append([round(point[0], 3), round(point[1], 3)])
+                last = point
     missing = set(names) - found
     if missing:
         fail(f"{path}: no net {sorted(missing)[0]}")

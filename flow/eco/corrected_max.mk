@@ -132,22 +132,24 @@ endif
 
 .PHONY: eco-abstract
 
-# The sign-off's DRC on further draws of its windows over the ECO's layout, until every window that holds a wire
-# of a changed net has been judged
+# The sign-off's DRC on further draws of its windows over the ECO's layout, three at a time, until every window
+# that holds a wire of a routed net has been judged. The windows around them are reported.
 ECO_DRC_DIR := $(ECO_DIR)/drc
-ECO_DRC_SEEDS ?= $(shell seq 1 8)
+ECO_DRC_LAST_SEED := 36
 eco-drc-windows: $(ECO_GDS)
 	@mkdir -p $(ECO_DRC_DIR)
 	python3 scripts/eco_changed_area.py --start $(FINAL).def --final $(ECO_LAYOUT).def --nets $(ECO_PLAN)/nets.txt \
 	  --json $(ECO_DRC_DIR)/changed.json
-	status=0; for seed in $(ECO_DRC_SEEDS); do \
-	  signoff run $(ECO_CONFIG) --only drc --seed $$seed --out $(ECO_DRC_DIR)/seed$$seed > $(ECO_DRC_DIR)/seed$$seed.log 2>&1 \
-	    || status=1; \
-	  echo "seed $$seed: $$(grep -h "^[A-Z]*  *drc \|windows" $(ECO_DRC_DIR)/seed$$seed.log | tr -s ' ' | paste -sd ' ')"; \
-	done; exit $$status
-	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd_corrected_max/drc \
-	  $(foreach seed,$(ECO_DRC_SEEDS),$(ECO_DRC_DIR)/seed$(seed)/drc) --json $(ECO_DRC_DIR)/windows.json \
-	  --changed $(ECO_DRC_DIR)/changed.json
+	@seed=0; while :; do \
+	  for next in 1 2 3; do \
+	    run=$$((seed + next)); \
+	    signoff run $(ECO_CONFIG) --only drc --seed $$run --out $(ECO_DRC_DIR)/seed$$run > $(ECO_DRC_DIR)/seed$$run.log 2>&1 & \
+	  done; wait; seed=$$((seed + 3)); \
+	  $(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd_corrected_max/drc $$(seq -f "$(ECO_DRC_DIR)/seed%g/drc" 1 $$seed) \
+	    --json $(ECO_DRC_DIR)/windows.json --changed $(ECO_DRC_DIR)/changed.json --inner-only > $(ECO_DRC_DIR)/windows.txt \
+	    && break; \
+	  if [ $$seed -ge $(ECO_DRC_LAST_SEED) ]; then cat $(ECO_DRC_DIR)/windows.txt; exit 1; fi; \
+	done; grep -v "^  " $(ECO_DRC_DIR)/windows.txt; echo "eco drc: seeds 1 to $$seed"
 
 # Setup and hold of the new paths and scan hops in both modes at SS, TT and FF, on the sign-off's parasitics
 ECO_PATHS_DIR := $(ECO_DIR)/new_paths
