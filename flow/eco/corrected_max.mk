@@ -163,12 +163,14 @@ eco-new-paths: $(ECO_LAYOUT).odb $(ECO_PLAN)/paths.tcl
 	  grep "^new paths:" $(ECO_PATHS_DIR)/$${mode}_$$corner.log; \
 	done; done
 
-# Picture of the ECO's layout around the change
-$(eval $(call content,eco_picture,$(ECO_LAYOUT).def $(SETUP) flow/picture.tcl))
-$(ECO_LAYOUT).png: $(STAMPS)/eco_picture.sum
-	SETUP_TCL=$(abspath $(SETUP)) DEF=$(abspath $(ECO_LAYOUT).def) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+# Picture of the ECO's corner of the register block, with its routed nets and used spares
+ECO_SPARES = $(shell awk -F'\t' 'NR > 2 { print $$3 }' $(ECO_ASSIGNMENT))
+$(ECO_LAYOUT).png: $(ECO_LAYOUT).def $(ECO_PLAN)/nets.txt flow/eco/picture.tcl
+	SETUP_TCL=$(abspath $(SETUP)) DEF=$(abspath $(ECO_LAYOUT).def) NETS=$(abspath $(ECO_PLAN)/nets.txt) \
+	  SPARES="$(ECO_SPARES)" AREA="116 86 162 116" IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 eco-picture: $(ECO_LAYOUT).png
+	convert $< -resize 800x -colors 256 doc/images/bchd_corrected_max.png
 
 # Hand-made mutants of the new logic against the patched testbench, beside the refresh mutants
 ECO_MUTANTS_DIR := $(ECO_DIR)/mutants
