@@ -10,8 +10,12 @@ patience = 2
 # clocks keep a fixed phase and their paths are timed.
 related_clocks = [["clk", "s_axil_aclk"]]
 
-[files]
+# The netlist twin of the edit is the reference of the equivalence check; -D synth= names a plain resynthesis
+[vars]
 synth = "build/eco/corrected_max/netlist/bchd.v"
+
+[files]
+synth = "$synth"
 def = "build/eco/corrected_max/layout/8_eco.def"
 gds = "build/eco/corrected_max/layout/bchd.gds"
 

@@ -83,6 +83,15 @@ $(ECO_TWIN): $(STAMPS)/eco_twin.sum
 	  --assignment $(ECO_ASSIGNMENT) --out $@
 eco-netlist: $(ECO_TWIN)
 
+# A plain resynthesis of the patched RTL, and the sign-off's equivalence of the ECO's netlist against it
+ECO_RESYNTH := $(ECO_DIR)/resynth/bchd.v
+$(ECO_RESYNTH): $(ECO_DESIGN) $(FUNC_SDC) $(SETUP) tools/synthesis.tcl
+	$(call synthesize,$(SETUP),$(FUNC_SDC),$(@D),$(ECO_RTL))
+eco-resynthesis-equiv: $(ECO_RESYNTH) $(ECO_LAYOUT).odb $(ECO_GDS) $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only equiv -D synth=$(ECO_RESYNTH) --out build/signoff/corrected_max_resynth
+
+.PHONY: eco-resynthesis-equiv
+
 # Sign-off of the ECO, and the own checks on its netlist and layout
 eco-signoff: $(ECO_LAYOUT).odb $(ECO_GDS) $(ECO_DESIGN) $(ECO_TWIN)
 	signoff run $(ECO_CONFIG)
