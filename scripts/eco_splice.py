@@ -35,6 +35,9 @@ def main():
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--guides", nargs=2, metavar=("START", "SCRATCH"),
+                        help="global-route guides of the start and of the scratch route, merged as the wiring is")
+    parser.add_argument("--guides-out")
     args = parser.parse_args()
 
     patched = Path(args.patched).read_text()
@@ -61,6 +64,25 @@ def main():
         fail(f"not routed: {', '.join(unrouted[:10])}")
     Path(args.out).write_text("".join(pieces))
     print(f"eco splice: wiring of {len(changed)} nets taken from the scratch copy")
+    if args.guides:
+        start, scratch = (guide_blocks(path) for path in args.guides)
+        missing = [name for name in changed if name not in scratch and len(terms(patched_blocks[name][2])) > 1]
+        if missing:
+            fail(f"no scratch guides for {', '.join(missing[:10])}")
+        merged = {name: block for name, block in start.items() if name not in changed}
+        merged.update({name: scratch[name] for name in changed if name in scratch})
+        Path(args.guides_out).write_text("".join(merged[name] for name in sorted(merged)))
+        print(f"eco splice: guides of {len(merged)} nets, {sum(1 for n in changed if n in scratch)} from the scratch copy")
+
+
+def guide_blocks(path):
+    """Each net's block of a guide file: its name, then its boxes between parentheses."""
+    blocks = {}
+    for match in re.finditer(r"^(\S+)\n\(\n.*?^\)\n", Path(path).read_text(), re.M | re.S):
+        blocks[match.group(1).replace("\\", "")] = match.group(0)
+    if not blocks:
+        fail(f"{path}: no guides")
+    return blocks
 
 
 if __name__ == "__main__":

@@ -62,7 +62,8 @@ $(ECO_LAYOUT).odb: $(STAMPS)/eco_layout.sum
 	  EDIT=$(abspath $(ECO_PLAN)/edit.tcl) NETS=$(abspath $(ECO_PLAN)/nets.txt) OUT=$(abspath $(ECO_LAYOUT)))
 	@grep "^eco:" $(ECO_LAYOUT)_route.log
 	python3 scripts/eco_splice.py --patched $(ECO_LAYOUT)_patched.def --scratch $(ECO_LAYOUT)_scratch.def \
-	  --nets $(ECO_PLAN)/nets.txt --out $(ECO_LAYOUT)_spliced.def
+	  --nets $(ECO_PLAN)/nets.txt --out $(ECO_LAYOUT)_spliced.def \
+	  --guides $(ECO_LAYOUT)_start.guide $(ECO_LAYOUT)_scratch.guide --guides-out $(ECO_LAYOUT)_spliced.guide
 	$(call layout,flow/eco/metal_final.tcl,$(ECO_LAYOUT).log,SETUP_TCL=$(abspath $(SETUP)) ECO_HOOKS=$(ECO_HOOKS) \
 	  IN=$(abspath $(ECO_LAYOUT))_spliced OUT=$(abspath $(ECO_LAYOUT)))
 	@grep "^eco:" $(ECO_LAYOUT).log

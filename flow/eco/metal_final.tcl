@@ -11,6 +11,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(IN).def
 set block [ord::get_db_block]
 
+# Guides of the start for the nets that did not change and of the ECO's route for the others, so that estimates
+# on this database are made as on the flow's own
+read_guides $::env(IN).guide
+
 # DEF holds no dont_touch: the spares that the ECO left free and their tie nets get it back
 set free 0
 foreach inst [$block getInsts] {
@@ -35,12 +39,19 @@ foreach net [$block getNets] {
 }
 puts "eco: $free free spare gates and ties kept dont_touch"
 
+# The database is written before the check. Written after it, the database gave another global-route estimate
+# for most nets (76.4% of long nets within 10% of OpenRCX, against 86.7% on the same DEF and guides read
+# plainly), so the check leaves state behind that the estimate reads. The files take their names only once the
+# check passes.
+write_db $::env(OUT)_unchecked.odb
+write_def $::env(OUT)_unchecked.def
+write_verilog $::env(OUT)_unchecked.v
+
 set faults [eco_route_faults $::env(OUT)_drc.rpt]
 puts "eco: final layout has $faults routing violations and wiring faults"
 if {$faults} {
   error "eco: the spliced layout is not clean"
 }
-
-write_db $::env(OUT).odb
-write_def $::env(OUT).def
-write_verilog $::env(OUT).v
+foreach suffix {def v odb} {
+  file rename -force $::env(OUT)_unchecked.$suffix $::env(OUT).$suffix
+}

@@ -7,6 +7,9 @@ set_thread_count 8
 read_db $::env(IN).odb
 set block [ord::get_db_block]
 
+# The start's global-route guides, which the final database takes back for the nets that do not change
+write_guides $::env(OUT)_start.guide
+
 # Connections from the assignment. Spares and their tie nets are dont_touch, which would refuse the edit.
 proc eco_connect {inst_name pin net_name} {
   set block [ord::get_db_block]
@@ -87,6 +90,7 @@ puts "eco: $held nets held as fixed metal, [llength $changed] nets to route"
 set eco_layers M2-M4
 eco_route_layers [string map {\\ {}} $changed] $eco_layers
 global_route -congestion_report_file $::env(OUT)_congestion.rpt
+write_guides $::env(OUT)_scratch.guide
 set drc_report $::env(OUT)_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 -bottom_routing_layer [lindex $detail_route_layers 0] \
   -top_routing_layer [lindex $detail_route_layers 1] {*}$detail_route_options {*}$eco_route_options
