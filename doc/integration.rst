@@ -3,10 +3,24 @@ Luoyang-BCHD integration notes
 
 The controller places four copies of ``bchd``, one for each NAND channel, as hard blocks. These notes give what
 the top needs from each copy: outline, pins, supplies, clocks, resets, budgets, scan, spare cells and power, and
-the items still open. They describe release 2.0, built anew from the RTL with release 1.2's refresh change and
-with spare cells. The views come from ``make handoff`` (see the README), and the figures from the sign-off of
+the items still open. They describe release 2.1, which is release 2.0 (built anew from the RTL with release
+1.2's refresh change and with spare cells) with the ``CORRECTED_MAX`` register added as a metal-only ECO. The views come from ``make handoff`` (see the README), and the figures from the sign-off of
 run 32 in the run table, unless a line names another run. Ports, streams and registers are in the Luoyang-BCHD
 interface, and the budgets and their derivation in the Luoyang-BCHD specification.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``CORRECTED_MAX`` at 0x38, the largest ``corrected`` field since the last register reset or
+``COUNTER_CLEAR``, which firmware reads to set ``REFRESH_THRESHOLD`` for each die. The interface document gives
+the register. The change is wired from 72 of the spare cells on release 2.0's routed layout: every cell, its
+place, the fill and the clock trees are release 2.0's, and the sign-off's frozen check compares them, and every
+wire and via on V4 and above, with release 2.0's final layout and finds no change. Only M1 to M4 and V1 to V3
+change, seven masks. The ports, pins and outline are release 2.0's (and so release 1.2's), and the LEF abstract
+that the view flow writes from the ECO's layout is identical, byte for byte, to the one it writes from release
+2.0's (``eco/abstract.txt`` in the hand-off). The timing models, the parasitics and the GDS change inside and
+must be taken again. ``eco/changed_layers.txt`` in the hand-off lists the changed and held layers, and
+``spares.csv`` marks each spare that the ECO used with its gate.
 
 Release 2.0
 -----------
@@ -127,7 +141,9 @@ Scan
 ----
 
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, each on one clock. Chains 0 to 5 hold 1,146
-flops and chain 6 holds 1,143, all on ``clk``. Chain 7 holds the 268 ``s_axil_aclk`` flops, and the 139 spare flops stand outside the chains. For shift,
+flops and chain 6 holds 1,143, all on ``clk``. Chain 7 holds the 268 ``s_axil_aclk`` flops and, from release
+2.1, the six spare flops of ``CORRECTED_MAX`` spliced between them (274 in all). The 133 other spare flops stand
+outside the chains. For shift,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` keeps the SRAMs disabled, so
 their contents survive a scan test. Every scan flop has only an inverted output, so the data inverts at each
 flop along a chain. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
@@ -136,8 +152,9 @@ Spare cells
 -----------
 
 Each copy carries 139 spare clusters for metal-only ECOs of the controller's base, 2,224 cells and 200.6 um2 in
-all, named ``spare_<cluster>_<kind>``. The hand-off's cell lists hold ``spares.csv`` with each spare's name,
-kind, cell, clock and place. A cluster holds two ``TIELOx1`` cells, one ``TIEHIx1``, two ``INVx1`` and one
+all, named ``spare_<cluster>_<kind>``. Release 2.1 used 72 of them, in 14 clusters around the register block,
+and the free ones still meet every distance and capacity bar of the specification. The hand-off's cell lists
+hold ``spares.csv`` with each spare's name, kind, cell, clock, place and use (its gate, or free). A cluster holds two ``TIELOx1`` cells, one ``TIEHIx1``, two ``INVx1`` and one
 ``INVx2``, ``NAND2xp5``, ``NOR2xp33``, ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``,
 ``AO22x1`` (a mux with an inverter on the select), ``BUFx4`` and ``SDFHx1``, all of the R flavour. Every input is
 tied low through the cluster's tie cells and every output is open. The spare flops are leaves of the clock

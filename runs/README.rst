@@ -370,3 +370,73 @@ physical tracks (record of runs 11 to 15).
      - 0
      - 8,726
      - run11
+   * - 36
+     - release 2.0 with the CORRECTED_MAX patch, first plan
+     - metal-only ECO, partial sign-off: slew and cell count failed
+     - +36.3
+     - 0
+     - +12.4
+     - 0 short
+     - 0
+     - 8,726
+     - run12
+   * - 37
+     - same, select buffers, no tie-high cells
+     - metal-only ECO, partial sign-off passed; spare bars failed
+     - +36.3
+     - 0
+     - +12.4
+     - 0 short
+     - 0
+     - 8,726
+     - run12
+   * - 38
+     - same, plan that keeps the spare bars
+     - metal-only ECO, whole sign-off: record row missing
+     - +36.3
+     - 0
+     - +12.4
+     - 0 short
+     - 0
+     - 8,726
+     - run12
+   * - 39
+     - same
+     - whole sign-off with --record, SIGNOFF PASS
+     - +36.3
+     - 0
+     - +12.4
+     - 0 short
+     - 0
+     - 8,726
+     - run12
+   * - 40
+     - CORRECTED_MAX ECO, commit 798d0d1
+     - clean make signoff: SIGNOFF PASS for both configurations, ECO RC estimate unreadable
+     - +36.3
+     - 0
+     - +12.4
+     - 0 short
+     - 0
+     - 8,726
+     - run12
+   * - 41
+     - same
+     - equivalence against a plain resynthesis: 92 registers undecided
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8,726
+     - run12
+   * - 42
+     - same, commit 6677e61
+     - ECO database with guides, RC correlation 86.7%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8,726
+     - run12
