@@ -5,7 +5,7 @@ The controller places four copies of ``bchd``, one for each NAND channel, as har
 the top needs from each copy: outline, pins, supplies, clocks, resets, budgets, scan, spare cells and power, and
 the items still open. They describe release 2.1, which is release 2.0 (built anew from the RTL with release
 1.2's refresh change and with spare cells) with the ``CORRECTED_MAX`` register added as a metal-only ECO. The views come from ``make handoff`` (see the README), and the figures from the sign-off of
-run 32 in the run table, unless a line names another run. Ports, streams and registers are in the Luoyang-BCHD
+run 40 in the run table, unless a line names another run. Ports, streams and registers are in the Luoyang-BCHD
 interface, and the budgets and their derivation in the Luoyang-BCHD specification.
 
 Release 2.1
@@ -133,9 +133,9 @@ mode. The top's logic and wires outside a copy must fit inside these, with each 
 drive it and each output loaded with at most 10 fF. The timing models give the block's own side of each port
 at SS, TT and FF. Read ``bchd_SS.lib``, ``bchd_TT.lib`` or ``bchd_FF.lib`` for the latest arrivals and the
 matching ``_min.lib`` for the earliest, since a model holds only one clock-to-output for each arc. The models
-carry the block's derates already. At SS and FF, ``make check-views`` on release 2.0's views (the layout of
-run 32) found every port's setup and hold slack at the top within 3.2 ps of the block's own timing of the same
-port, over 3,168 checks a corner, and the views' SPEF equals the sign-off's on all 70,755 nets.
+carry the block's derates already. At SS and FF, ``make check-views`` on release 2.1's views (the layout of
+runs 40 and 42) found every port's setup and hold slack at the top within 3.10 ps of the block's own timing of
+the same port, over 3,168 checks a corner, and the views' SPEF equals the sign-off's on all 70,821 nets.
 
 Scan
 ----

@@ -5,7 +5,8 @@ Release 2.1 wires ``CORRECTED_MAX`` from spare cells on release 2.0's final layo
 metal-only ECO document plans it. Every run starts from the final DEF that ``make`` rebuilds at the head and
 checks against release 2.0's sha256 (``c172f0660b19...``, runs 32, 34 and 35). Runs 36 to 39 and 41 ran from the
 main checkout, run 40 is one ``make signoff`` of commit ``798d0d1`` from a clean clone into an empty build folder,
-and run 42 the ECO's database and RC correlation again in that clone at commit ``6677e61``.
+and run 42 the ECO's database, RC correlation and hand-off again in that clone at commit ``e5ec600`` (the scripts
+of commit ``6677e61``).
 
 Run 36: the first plan
 ----------------------
@@ -145,8 +146,8 @@ The ECO's database now takes the start's guides for every net that does not chan
 for the others. With them the estimate still came out far off, 76.4% of long nets within 10% and three layer
 means out of 5%. The same DEF and guides read plainly, without the route check of the final session, gave
 86.7%, so the database is now written before that check. Release 2.0's own layout read the same way, from its
-DEF and guides, gives 86.7% as well, against 87.7% from its own database. ``make eco eco-rc-correlation`` at
-commit ``6677e61`` rebuilt the ECO's DEF to the same sha256 and gave:
+DEF and guides, gives 86.7% as well, against 87.7% from its own database. ``make eco eco-rc-correlation`` in the
+clean clone, pulled to commit ``e5ec600``, rebuilt the ECO's DEF to the same sha256 and gave:
 
 .. code-block:: text
 
@@ -154,7 +155,10 @@ commit ``6677e61`` rebuilt the ECO's DEF to the same sha256 and gave:
    rc: nets within 10% 86.7% against 90%: FAIL
    rc: layer means within 5%: PASS
 
-The row in ``signoff/pending`` carries the new figure.
+The row in ``signoff/pending`` carries the new figure. ``make handoff`` then wrote 45 files from the ECO's
+layout: the views' check at a top passed with the largest port difference 3.10 ps against 5.0, the views'
+SPEF equals the sign-off's on all 70,821 nets, the LEF abstract is identical to release 2.0's (sha256
+``31f36ef4299e...``), and the spare list marks the 72 used spares with their gates.
 
 Masks
 -----
