@@ -312,9 +312,9 @@ Release 2.1
 
 The plan of the CORRECTED_MAX metal-only ECO was reviewed after its first draft and before the first whole
 sign-off, by one reader who had no part in the change and had only the requirements, the specification, the
-interface and the plan. The reader worked the cases by hand. Findings E1 to E15 are that review's. Runs 36 to 38
-had run on the earlier plans by then (the run record of release 2.1 gives them), and the plan now carries every
-fix.
+interface and the plan. The review did not come before the first script: the ECO's scripts and run 36, a partial
+sign-off of the first plan, came before it (the run record of release 2.1 gives the runs). The reader worked the
+cases by hand. Findings E1 to E15 are that review's, and the plan now carries every fix.
 
 .. list-table::
    :header-rows: 1
