@@ -27,11 +27,16 @@ REPAIRED := $(LAYOUT_DIR)/8_repair
 FINAL := $(REPAIRED)
 GDS := $(FINAL).gds
 VIEWS_DIR := build/views
-# Release 1.2, whose routed layout is the start of the frozen check
+# Release 1.2, whose signed-off DEF gives the pin list of the floorplan
 RELEASE_1_2 := d220836
 RELEASE_1_2_DIR := build/release_1_2
 RELEASE_1_2_DEF := $(RELEASE_1_2_DIR)/bchd.def
 RELEASE_1_2_SHA256 := c7333414a2d2a5fdbd52e6c3750dfa1d18b64bf4a8903b7462d396b5e290f763
+# Release 2.1, the CORRECTED_MAX ECO on release 2.0, whose final layout is the start of the frozen check
+RELEASE_2_1 := 7940723
+RELEASE_2_1_DIR := build/release_2_1
+RELEASE_2_1_DEF := $(RELEASE_2_1_DIR)/bchd.def
+RELEASE_2_1_SHA256 := 67294133dc490f36ffc30c7496224ce181b0e0e6649be60cca8440b35183c652
 USAGE_CORRECTION := flow/technology/usage_correction.csv scripts/usage_correction.py scripts/rc_factors.py \
   scripts/rc_correlation.py
 
@@ -154,41 +159,50 @@ picture-routed: $(FINAL).png
 doc-images: $(FINAL).png
 	convert $< -resize 640x -colors 256 doc/images/bchd_routed.png
 
-# The ECO flow, whose layout the whole sign-off below also needs
+# Tool commands of the metal-only ECO round, kept for the next change
 include tools/eco.mk
-include flow/eco/corrected_max.mk
 
-# Whole sign-off of release 2.0's routed layout against release 1.2's outline and pins, the own checks on its
-# netlist and DEF, the spare check on a damaged copy, the stage margins, the repair-area breakdown and the
-# hand-made refresh mutants. Then the whole sign-off of the CORRECTED_MAX ECO against release 2.0's layout, its
-# own checks, mutants, new paths and DRC windows. The layer RC correlations run last, and fail while the target
-# is missed.
-signoff: $(FINAL).odb $(GDS) $(RELEASE_1_2_DEF) $(ECO_LAYOUT).odb $(ECO_GDS) $(ECO_DESIGN) $(ECO_TWIN)
+# Whole sign-off of the routed layout against release 2.1's outline and pins, the own checks on its netlist and
+# DEF, the spare check on a damaged copy, the stage margins, the repair-area breakdown, the hand-made mutants of
+# the refresh and CORRECTED_MAX logic and the DRC windows. The layer RC correlation runs last, and fails while
+# its target is missed.
+signoff: $(FINAL).odb $(GDS) $(RELEASE_2_1_DEF)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_ROUTED=--routed
 	$(MAKE) spares-damaged CHECK_DEF=$(FINAL).def
-	$(MAKE) stage-margins repair-area refresh-mutants
-	signoff run $(ECO_CONFIG)
-	$(MAKE) eco-own-checks eco-mutants eco-new-paths eco-drc-windows
-	status=0; $(MAKE) rc-correlation || status=1; $(MAKE) eco-rc-correlation || status=1; exit $$status
+	$(MAKE) stage-margins repair-area refresh-mutants corrected-max-mutants
+	$(MAKE) drc-windows
+	$(MAKE) rc-correlation
 
-# Release 1.2's routed layout, the start of the frozen check, rebuilt from its commit and held to the sha256 of
-# the signed-off DEF. Its make needs build/signoff to exist. The same copy of its files, with its patches
-# applied, must equal the head's RTL, testbench and design file.
+# Release 1.2's routed layout, rebuilt from its commit and held to the sha256 of the signed-off DEF. Its make
+# needs build/signoff to exist. Only the pin list below reads it now.
 $(RELEASE_1_2_DEF):
-	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)/source/build/signoff $(RELEASE_1_2_DIR)/patched
+	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)/source/build/signoff
 	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/source
 	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(RELEASE_1_2_DIR)/source eco > $(RELEASE_1_2_DIR)/build.log 2>&1 \
 	  || { tail -20 $(RELEASE_1_2_DIR)/build.log; exit 1; }
 	echo "$(RELEASE_1_2_SHA256)  $(RELEASE_1_2_DIR)/source/build/eco/refresh_threshold/layout/8_eco.def" | sha256sum --quiet -c \
 	  || { echo "release 1.2: the rebuilt DEF is not the signed-off one"; exit 1; }
-	cd $(RELEASE_1_2_DIR)/patched && git -C $(CURDIR) archive $(RELEASE_1_2) rtl tb design.json eco | tar -x \
-	  && for patch in eco/refresh_threshold/*.patch; do patch -s -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	for file in $(RTL) tb/bchd_tb.sv tb/bchd_tb.f design.json; do \
-	  cmp -s $$file $(RELEASE_1_2_DIR)/patched/$$file || { echo "release 1.2: $$file differs from release 1.2 patched"; exit 1; }; \
-	done
 	cp $(RELEASE_1_2_DIR)/source/build/eco/refresh_threshold/layout/8_eco.def $@
 release-1-2: $(RELEASE_1_2_DEF)
+
+# Release 2.1's final layout, the start of the frozen check, rebuilt from its commit (release 2.0's flow and the
+# metal-only ECO on it) and held to the sha256 of the signed-off DEF. The bench and its vectors at the head are
+# release 2.1's, with the ECO's testbench patch applied, and must stay so.
+$(RELEASE_2_1_DEF):
+	rm -rf $(RELEASE_2_1_DIR) && mkdir -p $(RELEASE_2_1_DIR)/source/build/signoff $(RELEASE_2_1_DIR)/patched
+	git archive $(RELEASE_2_1) | tar -x -C $(RELEASE_2_1_DIR)/source
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(RELEASE_2_1_DIR)/source eco > $(RELEASE_2_1_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RELEASE_2_1_DIR)/build.log; exit 1; }
+	echo "$(RELEASE_2_1_SHA256)  $(RELEASE_2_1_DIR)/source/build/eco/corrected_max/layout/8_eco.def" | sha256sum --quiet -c \
+	  || { echo "release 2.1: the rebuilt DEF is not the signed-off one"; exit 1; }
+	cd $(RELEASE_2_1_DIR)/patched && git -C $(CURDIR) archive $(RELEASE_2_1) tb tests/cases eco | tar -x \
+	  && patch -s -p1 --no-backup-if-mismatch < eco/corrected_max/testbench.patch
+	for file in tb/bchd_tb.sv $$(cd $(RELEASE_2_1_DIR)/patched && ls tests/cases/*.hex); do \
+	  cmp -s $$file $(RELEASE_2_1_DIR)/patched/$$file || { echo "release 2.1: $$file differs from release 2.1's"; exit 1; }; \
+	done
+	cp $(RELEASE_2_1_DIR)/source/build/eco/corrected_max/layout/8_eco.def $@
+release-2-1: $(RELEASE_2_1_DEF)
 
 # The pin list of the floorplan, from release 1.2's signed-off DEF
 pins: $(RELEASE_1_2_DEF)
@@ -211,7 +225,7 @@ spares-damaged: $(SPARES_DEF) $(PLACED)_spares.tsv
 
 $(PLACED)_spares.tsv: $(PLACED).odb ;
 
-.PHONY: release-1-2 pins spares spares-damaged
+.PHONY: release-1-2 release-2-1 pins spares spares-damaged
 
 # Constraints in both modes, macros and supplies on the placed layout
 $(eval $(call content,check_flow,$(PLACED).odb $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/check_flow.tcl))
@@ -289,7 +303,7 @@ own-checks: scan-shift reset-x check-targets spares
 # Sign-off groups that need only the sources, and the early check of the placed layout
 SIGNOFF_CONFIG := signoff/bchd.toml
 
-.PHONY: model-test signoff-sources signoff-early test ci-model ci-mutants ci-coverage ci-bench ci-eco ci-layout
+.PHONY: model-test signoff-sources signoff-early test ci-model ci-mutants ci-coverage ci-bench ci-layout
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -311,7 +325,7 @@ define timed
 endef
 
 test:
-	$(MAKE) --no-print-directory --output-sync=recurse -j6 ci-model ci-mutants ci-coverage ci-bench ci-eco ci-layout
+	$(MAKE) --no-print-directory --output-sync=recurse -j5 ci-model ci-mutants ci-coverage ci-bench ci-layout
 
 ci-model:
 	$(call timed,model-test)
@@ -324,9 +338,6 @@ ci-coverage:
 
 ci-bench:
 	$(call timed,signoff-sources-lock-design-bench)
-
-ci-eco:
-	$(call timed,eco-sources-signoff)
 
 ci-layout:
 	$(call timed,synth)
@@ -401,25 +412,28 @@ $(OCCUPANCY_DIR)/nets.csv: $(OCCUPANCY_DIR)/segments.csv scripts/neighbour_occup
 neighbour-occupancy: $(OCCUPANCY_DIR)/nets.csv
 	@cat $(OCCUPANCY_DIR)/table.txt
 
-# The sign-off's DRC on further draws of its windows, each in a folder of its own, and the windows they cover.
-# The draw favours windows with dense routing and follows the routed database, so a seed list covers what it
-# does only on the layout it was chosen on. Draws are independent: make -j4 runs four at a time. Seeds 1 to 48
-# with the sign-off's own draw judged every window of release 2.0 that holds cells (run 32's layout).
-DRC_SEEDS ?= $(shell seq 1 48)
+# The sign-off's DRC on further draws of its windows, each in a folder of its own, four at a time, until every
+# window that holds cells or wires has been judged. The draw favours windows with dense routing and follows the
+# routed database, so a seed list covers what it does only on the layout it was chosen on. Seeds 1 to 48 with
+# the sign-off's own draw judged every window of release 2.0 that holds cells (run 32's layout).
+DRC_BATCH := 4
+DRC_LAST_SEED := 96
 DRC_LEFS = $(shell python3 -c "import json; d = json.load(open('$(SETUP_DIR)/setup.json')); \
   print(' '.join(d['cell_lefs'] + d['macro_lefs']))")
 DRC_DIR := build/drc
-$(DRC_DIR)/seed%/drc.done: $(GDS)
-	@mkdir -p $(DRC_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_DIR)/seed$* > $(DRC_DIR)/seed$*.log 2>&1 \
-	  || { grep -h "drc " $(DRC_DIR)/seed$*.log; echo "seed $*: failed, see $(DRC_DIR)/seed$*.log"; exit 1; }
-	@echo "seed $*: $$(grep -h "^[A-Z]*  *drc \|windows" $(DRC_DIR)/seed$*.log | tr -s ' ' | paste -sd ' ')"
-	touch $@
-drc-windows: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc.done)
-	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) \
-	  --json $(DRC_DIR)/windows.json
-	$(PYTHON_EXE) scripts/drc_window_contents.py $(FINAL).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
-	  --windows $(DRC_DIR)/windows.json --table $(DRC_DIR)/contents.tsv
+drc-windows: $(GDS)
+	rm -rf $(DRC_DIR) && mkdir -p $(DRC_DIR)
+	@seed=0; while :; do \
+	  for next in $$(seq 1 $(DRC_BATCH)); do \
+	    run=$$((seed + next)); \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$run --out $(DRC_DIR)/seed$$run > $(DRC_DIR)/seed$$run.log 2>&1 & \
+	  done; wait; seed=$$((seed + $(DRC_BATCH))); \
+	  $(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $$(seq -f "$(DRC_DIR)/seed%g/drc" 1 $$seed) \
+	    --json $(DRC_DIR)/windows.json > $(DRC_DIR)/windows.txt || { cat $(DRC_DIR)/windows.txt; exit 1; }; \
+	  $(PYTHON_EXE) scripts/drc_window_contents.py $(FINAL).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
+	    --windows $(DRC_DIR)/windows.json --table $(DRC_DIR)/contents.tsv --all > $(DRC_DIR)/contents.txt && break; \
+	  if [ $$seed -ge $(DRC_LAST_SEED) ]; then cat $(DRC_DIR)/windows.txt $(DRC_DIR)/contents.txt; exit 1; fi; \
+	done; grep -v "^  " $(DRC_DIR)/windows.txt; cat $(DRC_DIR)/contents.txt; echo "drc windows: seeds 1 to $$seed"
 
 .PHONY: neighbour-occupancy drc-windows
 
@@ -436,18 +450,42 @@ refresh-mutants: design.json $(RTL) $(REFRESH_MUTANTS) scripts/refresh_mutants.p
 	$(call mutant_benches,$(REFRESH_MUTANTS_DIR),$(REFRESH_MUTANT_RUNS))
 	python3 scripts/refresh_mutants.py verdict --out $(REFRESH_MUTANTS_DIR)
 
-.PHONY: refresh-mutants
+# Hand-made mutants of the CORRECTED_MAX logic, since the sign-off's draw of mutants falls on few of its lines
+CORRECTED_MAX_MUTANTS_DIR := build/corrected_max_mutants
+CORRECTED_MAX_MUTANTS ?= tests/cases/corrected_max_mutants.tsv
+CORRECTED_MAX_MUTANT_RUNS := corrected_max:17 collisions:13 register_reset:9 core_reset:7 registers:11
+corrected-max-mutants: design.json $(RTL) $(CORRECTED_MAX_MUTANTS) scripts/refresh_mutants.py
+	rm -rf $(CORRECTED_MAX_MUTANTS_DIR)
+	python3 scripts/refresh_mutants.py files --design design.json --mutants $(CORRECTED_MAX_MUTANTS) \
+	  --models $(MEMORY_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(CORRECTED_MAX_MUTANTS_DIR)
+	$(call mutant_benches,$(CORRECTED_MAX_MUTANTS_DIR),$(CORRECTED_MAX_MUTANT_RUNS))
+	python3 scripts/refresh_mutants.py verdict --out $(CORRECTED_MAX_MUTANTS_DIR)
 
-# Hand-off views, their check at a top, and the hand-off folder of the released layout, which is the ECO's from
-# release 2.1. The spare list marks the spares that the ECO used.
-HANDOFF_LAYOUT := $(ECO_LAYOUT)
-HANDOFF_GDS := $(ECO_GDS)
-HANDOFF_CONFIG := bchd_corrected_max
-HANDOFF_RC_DIR := $(ECO_DIR)/rc_correlation
+.PHONY: refresh-mutants corrected-max-mutants
+
+# Hand-off views, their check at a top, and the hand-off folder of the routed layout
+HANDOFF_LAYOUT := $(FINAL)
+HANDOFF_GDS := $(GDS)
+HANDOFF_CONFIG := bchd
+HANDOFF_RC_DIR := $(RC_DIR)
 HANDOFF_SPARES := $(SPARES_DIR)/final/spares.csv
-HANDOFF_ECO := $(ECO_LAYERS) $(ECO_ABSTRACT)
-$(HANDOFF_SPARES): $(ECO_LAYOUT).def $(PLACED)_spares.tsv $(ECO_ASSIGNMENT) scripts/spares.py
+$(HANDOFF_SPARES): $(FINAL).def $(PLACED)_spares.tsv scripts/spares.py
 	@mkdir -p $(@D)
-	python3 scripts/spares.py --def $(ECO_LAYOUT).def --planned $(PLACED)_spares.tsv --setup $(SETUP_DIR)/setup.json \
-	  --assignment $(ECO_ASSIGNMENT) --csv $@.part --json $(@D)/spares.json && mv $@.part $@
+	python3 scripts/spares.py --def $(FINAL).def --planned $(PLACED)_spares.tsv --setup $(SETUP_DIR)/setup.json \
+	  --csv $@.part --json $(@D)/spares.json && mv $@.part $@
+
+# Release 2.1's abstract, written as the hand-off writes it, against the new one: the controller's top places
+# the block by it, so it must not change
+RELEASE_2_1_VIEWS := build/release_2_1/views
+HANDOFF_ABSTRACT := $(VIEWS_DIR)/abstract.txt
+$(RELEASE_2_1_VIEWS)/bchd.lef: $(RELEASE_2_1_DEF) $(SETUP) flow/views.tcl
+	rm -rf $(@D) && mkdir -p $(@D)/work
+	env SETUP_TCL=$(abspath $(SETUP)) IN=$(abspath $(RELEASE_2_1_DIR))/bchd VIEWS=$(abspath $(@D)) WORK=$(abspath $(@D))/work \
+	  STEP=layout CORNER=SS openroad -no_init -threads 4 -exit flow/views.tcl > $(@D)/work/layout.log 2>&1 \
+	  || { tail -20 $(@D)/work/layout.log; exit 1; }
+$(HANDOFF_ABSTRACT): $(RELEASE_2_1_VIEWS)/bchd.lef $(VIEWS_DIR)/views.sha256
+	cmp $(RELEASE_2_1_VIEWS)/bchd.lef $(VIEWS_DIR)/bchd.lef
+	echo "bchd.lef equals release 2.1's, sha256 $$(sha256sum < $(VIEWS_DIR)/bchd.lef | cut -c1-64)" > $@
+	cat $@
+HANDOFF_ECO := $(HANDOFF_ABSTRACT)
 include flow/handoff.mk

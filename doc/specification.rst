@@ -1012,3 +1012,11 @@ CORRECTED_MAX metal-only ECO document, and ``signoff/bchd_corrected_max.toml`` s
 hand-made mutants of the new logic run in ``make signoff`` beside the refresh mutants. A twenty-first, ``>=`` in
 place of ``>`` in the comparison, is left out because it is equivalent: on an equal value it writes back the value
 already held.
+
+Release 3.0 folds ``CORRECTED_MAX`` into the RTL and the design file exactly as release 2.1's patches made it,
+together with the bench and vectors of release 2.1, which the specification's limits now lock. The reason is the
+change request of release 2.1, now in the base. When make builds release 2.1's layout from its commit, it also
+applies release 2.1's testbench patch to that commit's bench and compares the result, and that commit's vectors,
+with the head's bench and vectors, file by file. The ECO's patches, gate list, assignment, sign-off configuration
+and make rules leave the head and stay at release 2.1's commit; its twenty hand-made mutants run on the base RTL
+(``make corrected-max-mutants``) beside the refresh mutants.

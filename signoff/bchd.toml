@@ -42,8 +42,8 @@ module = "bchd_key_equation"
 text = ["default: begin"]
 reason = "reset and the sequencer only ever load the twelve phase codes, so no input reaches the default arm"
 
-# Release 2.0 is built anew from the RTL, and the controller top takes its abstract unchanged from release 1.2.
+# Release 3.0 is built anew from the RTL, and the controller top takes its abstract unchanged from release 2.1.
 [frozen]
-start = "build/release_1_2/bchd.def"
+start = "build/release_2_1/bchd.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the controller top places this block by release 1.2's abstract, so its ports, pins, pin order and outline must not change"
+reason = "the controller top places this block by release 2.1's abstract, so its ports, pins, pin order and outline must not change"

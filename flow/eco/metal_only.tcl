@@ -85,8 +85,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $held nets held as fixed metal, [llength $changed] nets to route"
 
-# Route the changed nets on the ECO's layers alone: M2 to M4 carry the longest new net (31 um) and every wire
-# of the start nets that change, so V4 and everything above stay as they are.
+# Route the changed nets on the ECO's layers alone: M2 to M4 carry the longest new net (43 um, the take select
+# after its buffer, in release 2.1's CORRECTED_MAX ECO) and every wire of the start nets that change, so V4 and
+# everything above stay as they are.
 set eco_layers M2-M4
 eco_route_layers [string map {\\ {}} $changed] $eco_layers
 global_route -congestion_report_file $::env(OUT)_congestion.rpt
