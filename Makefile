@@ -438,6 +438,16 @@ drc-windows: $(GDS)
 .PHONY: neighbour-occupancy drc-windows
 
 
+# Power of a whole sign-off run by category, macro, unit and cell class, from its own figures and instance table
+POWER_RUN ?= build/signoff/bchd
+power-breakdown:
+	@mkdir -p build/power
+	python3 scripts/power_breakdown.py $(POWER_RUN) --json build/power/breakdown.json > build/power/breakdown.txt \
+	  || { cat build/power/breakdown.txt; exit 1; }
+	@cat build/power/breakdown.txt
+
+.PHONY: power-breakdown
+
 # Hand-made mutants of the refresh logic, since the sign-off's draw of mutants falls on none of its lines. Each
 # mutant runs the tests in turn until one fails; the unchanged RTL runs them all.
 REFRESH_MUTANTS_DIR := build/refresh_mutants
