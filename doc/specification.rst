@@ -906,6 +906,247 @@ Static IR drop must be at most 2% of each rail. The analysis takes 1.5 mW for ea
 block's own grid from its M9 supply pins, and the drop in the controller's grid up to those pins comes on top of
 it.
 
+Release 3.0: power recovery
+---------------------------
+
+Release 3.0 is a new base layout on release 2.1's outline, pins and ports, so that the controller top takes it
+unchanged, with the specification's goal of at most 36.0 mW on the workload run at TT (``power_mw`` as the
+sign-off's power check computes it). Release 2.1 takes 52.37 mW (run 40). This plan was written before any RTL
+edit of the release; the review of it is in the Luoyang-BCHD design review, section Release 3.0 power plan.
+
+Where release 2.1's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are run 40's sign-off of release 2.1 at TT on the workload run, summed by
+``scripts/power_breakdown.py`` (``make power-breakdown``) from the sign-off's own instance table, which it holds
+to the sign-off's internal, switching and leakage totals. The sign-off adds the specification's fixed macro power
+(1.5 mW for each 256x34 and 0.5 mW for the 64x28, 12.5 mW in all) on top of the Liberty power of the instances.
+Everything that rests on the macros' typical-only views is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Category
+     - mW
+     - Of which
+   * - Internal
+     - 30.44
+     - 20.60 in the nine macros, 7.14 in flops
+   * - Switching
+     - 8.27
+     - 5.65 on logic and buffer outputs, 1.92 on clock-tree nets
+   * - Leakage
+     - 1.17
+     - 1.16 in the nine macros (128.9 uW each); the cells leak 8 uW
+   * - Fixed macro power of the specification
+     - 12.50
+     - not changed by any design choice
+   * - Total
+     - 52.37
+     -
+   * - Sequential (flops)
+     - 7.81
+     - 8,426 flops
+   * - Combinational
+     - 7.69
+     - 3.09 in repair buffers, 2.65 in the Chien search's logic
+   * - Clock (tree buffers and clock gates)
+     - 2.59
+     - 375 cells
+   * - Macro (Liberty power plus the fixed 12.5)
+     - 34.27
+     - 21.77 from Liberty, of which 20.59 is the clock pins
+
+By unit, with the flow's own cells apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 14 32
+
+   * - Unit
+     - mW
+     - Flops
+     - Flops' mW
+     - Share of cycles in which a flop changes (mean)
+   * - Slot bank (eight macros and ports)
+     - 19.44
+     - 79
+     - 0.08
+     - 0.0001
+   * - Key equation
+     - 3.84
+     - 4,217
+     - 3.13
+     - 0.044
+   * - Chien search
+     - 3.63
+     - 928
+     - 0.97
+     - 0.093
+   * - Repair buffers
+     - 3.09
+     - 0
+     -
+     -
+   * - Clock trees and gates
+     - 2.58
+     - 0
+     -
+     -
+   * - Erasure list (macro)
+     - 2.42
+     - 0
+     -
+     -
+   * - Syndrome bank
+     - 2.15
+     - 768
+     - 1.33
+     - 0.213
+   * - Landing (ingest)
+     - 0.91
+     - 866
+     - 0.88
+     - 0.0095
+   * - Erasure locator
+     - 0.84
+     - 867
+     - 0.84
+     - 0.0005
+   * - Correction
+     - 0.36
+     - 292
+     - 0.33
+     - 0.039
+   * - Registers (``s_axil_aclk``)
+     - 0.14
+     - 270
+     - 0.14
+     - 0.0000
+   * - Spare cells
+     - 0.12
+     - 139
+     - 0.12
+     - 0
+   * - Other logic, hold buffers
+     - 0.36
+     - 0
+     -
+     -
+
+Each macro pays 2.289 mW of internal power at its clock pin: its Liberty view charges 1.345 pJ on each rising
+and each falling clock edge whether or not the macro is enabled, and 2 x 1.345 pJ x 850 MHz = 2.287 mW. The
+workload run enables each slot macro in 8.00% of the cycles and the erasure list in 0.88% (the duty of
+``ce_in`` in the sign-off's activity). A flop whose output never changes (617 of them, mostly constant
+configuration and the spares) costs 0.74 uW, its clock pin and leakage, and that is what a clock gate saves in
+each cycle in which it stays shut.
+
+The plan
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 14 44
+
+   * - Item
+     - Change
+     - Estimate
+     - Decision
+   * - P1
+     - One clock gate per SRAM, enabled by the macro's access enable
+     - -19.11 mW
+     - Done in release 3.0
+   * - P2
+     - Clock gates on registers whose enable is low most of the time
+     - -1.6 mW
+     - Not in release 3.0: figures and reason below
+   * - P3
+     - Clock trees
+     - -0.12 mW
+     - Only what P1 brings: the five memory clock buffers go
+   * - P4
+     - Leakage: Vt recovery of cells with slack to spare
+     - under -0.008 mW
+     - Not worth doing: the cells leak 8 uW
+   * - P5
+     - Fewer repair buffers
+     - up to -3.1 mW
+     - Not in release 3.0: it is a matter of the flow, not the RTL
+
+With P1 alone the estimate is 52.37 - 19.11 + 0.03 (the nine gates) - 0.12 (the memory clock buffers) =
+33.17 mW, 2.8 mW under the goal. The layout is placed and routed anew, so the cells' share can move by some
+tenths of a milliwatt either way.
+
+P1, the SRAM clock gates. Each wrapper (``bchd_sram_256x34`` and ``bchd_sram_64x28``) instantiates one
+``bchd_clock_gate``, the project's clock-gate wrapper around the kit's integrated clock gate, between its clock
+input and the macro's ``clk``. Its enable is the macro's own access enable, ``enable & ~test_mode``, which also
+stays on ``ce_in``, so that the macro sees exactly the accesses it saw before and an open gate changes nothing.
+Its test enable is ``scan_en``, as for the four gates already in the design, so the wrappers gain a ``scan_en``
+input. A gated macro sees a clock edge only in a cycle in which it is enabled. The saving of each 256x34 is
+2.289 mW x (1 - 0.0800) = 2.106 mW, eight of them 16.85 mW, and of the 64x28 2.288 mW x (1 - 0.0088) =
+2.268 mW: 19.11 mW in all. The gates cost their own clock pins, about 3 uW each from the four gates already in
+the design, 0.03 mW for nine.
+
+* Enable timing at SS. The enables reach ``ce_in`` today with at least +186 ps of setup slack at SS (slot 0,
+  from the correction stage's skid register). The gate's latch needs about 60 to 75 ps of setup at SS against
+  the macro's 50 ps (55 with the typical-only derate), and the gate is clocked one buffer earlier than the macro
+  was, about 25 ps, so the enable paths lose some 45 ps and keep well over 100 ps. The sign-off times the
+  gate's setup and hold from its Liberty arcs, with gated-clock checks on; the flow's repair sees the same arcs.
+* The clock tree. The macros' clock pins are off the core net during tree building today and each macro, or
+  pair of macros that face one channel, then gets a memory clock buffer fed from the net that feeds the nearest
+  leaf buffer, so that the macros are clocked with the registers round them. In release 3.0 each gate takes that
+  buffer's place: the placement step finds each macro's gate by query (the driver of the macro's ``clk`` pin),
+  moves it to the pin, which is at the top of the macro's channel edge, and sizes it for the pin's 25 fF (the
+  kit's ICGx8DC, whose output slew at SS is about 40 ps into 30 fF, under the 55 ps of the tree). Tree
+  building leaves the gates' clock pins off the core net, and afterwards each gate's clock pin joins the net
+  that feeds the nearest ungated leaf buffer, as the memory clock buffers did. No gated net gets a tree of its
+  own, because each has one load.
+* Hold into the macros at FF. Release 2.1's worst hold path is +12.4 ps at FF into slot SRAM 0's ``wd_in``.
+  The gate's clock-to-output delay at FF is a few picoseconds more than the buffer's it replaces, so the macro's
+  clock edge moves later and the hold slack falls by as much. The flow's hold repair, with its 12 ps margin at
+  CTS and after routing, adds delay on the inputs that need it, and the layout records hold into every macro at
+  FF and the insertion delay at each macro's clock pin against the registers that feed it.
+* Read data on a stopped clock. The correction stage and the syndrome bank use read data in the cycle after an
+  enabled read and only then. A shut gate gives the macro no edge, so its output holds, exactly as a disabled
+  macro holds it on a running clock today; the behavioural models hold it either way.
+* An access in the first cycle after reset. The gate's latch is transparent while the clock is low, so it
+  follows the enable in every low phase, reset included, because the clocks run during reset. An access in the
+  first cycle after reset finds the latch already holding its enable from the low phase before the edge. Before
+  the first low phase after power-up the latch is unknown, and so are the enables, which come from registers
+  that reset clears, so no access can be lost that was asked for.
+* Scan shift and test mode. In shift ``scan_en`` opens every gate, so the macros are clocked with ``ce_in`` low
+  and keep their contents, as now. In capture ``test_mode`` holds the enables low and the gates shut. The
+  macros stay out of the chains. The sign-off's shift mode times the macros' pins as before.
+
+P2, register gates. The estimate is 0.74 uW a flop for each cycle in which a gate would be shut. The erasure
+locator's 867 flops change in 0.05% of cycles (about 0.63 mW for a gate that opens only while it computes),
+landing's 866 in under 1% but load one beat in four (0.48 mW), the syndrome bank's 768 accumulate for about a
+quarter of each codeword (0.43 mW) and the register block's 270 run at half rate (under 0.1 mW): about 1.6 mW
+in all. The key equation's 4,217 flops are busy in 744 of every 1,066 cycles, and its two wide idle banks
+already have gates. None of these is done in release 3.0: P1 alone meets the goal with 2.8 mW to spare, and
+each register gate adds a gated branch to the core tree, which the tree builder balances only coarsely, while
+hold at FF has 12.4 ps to spare. They stand as the next step, with these figures, if the goal tightens.
+
+P3, clock trees. The trees take 2.58 mW, 1.92 of it switching on 375 clock nets, which is set by the 8,426 flop
+clock pins and the wire to them. P1 takes the five memory clock buffers (0.12 mW) out of the tree and puts the
+gates where they stood. A smaller tree would need fewer sinks, which is P2.
+
+P4, leakage. Leakage is 1.17 mW, above 1 mW, but 1.16 mW of it is the nine macros' Liberty leakage, which no
+cell choice changes. The cells leak 8 uW in all, so a Vt recovery stage could save less than 8 uW, 0.02% of the
+block. It is not done, and the figure is given here instead.
+
+P5, repair buffers. 12,703 buffers and inverters from timing repair take 3.09 mW, and 2,041 hold buffers
+0.07 mW. Fewer of them needs less repair, which belongs to the flow and its margins rather than to this plan;
+the layout of release 3.0 reports their power again.
+
+What is checked. The locked bench runs on the RTL and the netlists, with the workload still at 1,066 cycles a
+codeword. A unit bench of each gated wrapper checks read data held across idle cycles, back-to-back accesses on
+one slot and on neighbouring slots, a read in the first cycle after reset and test mode, each against an
+ungated reference model. The drawn mutants, coverage and the equivalence of the final netlist with the RTL run
+as before, and the layout reports the gates' enable slack at SS, hold into every macro at FF and the clock
+insertion at the macro pins.
+
 Verification
 ------------
 
