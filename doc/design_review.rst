@@ -410,3 +410,93 @@ cases by hand. Findings E1 to E15 are that review's, and the plan now carries ev
      - make handoff runs on the ECO's layout with the spare list and the changed layers. The run record is
        release 2.1's. The read at a clear's edge returns the value before, as for any register.
      - ``make handoff``, ``collisions`` (a clear and a read of 0x38 in one cycle)
+
+Release 3.0 power plan
+----------------------
+
+The power plan of release 3.0 (specification, section Release 3.0: power recovery) was read before any RTL edit
+of the release by one reader who had no part in it and had only the requirements, the specification, the
+interface, the plan, the RTL of the memories and clock gates, the tree-building script and the kit's Liberty
+views. The reader made no tool run and worked the cases by hand and from the Liberty tables. No cycle-by-cycle
+case showed the gated design behaving differently from the ungated one. Findings R1 to R11 are that review's,
+and the plan now carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - major
+     - If the power check charged a clock pin behind a gate at the full clock rate, as some versions of the open
+       timer do, the saving would be zero and no other item could reach the goal.
+     - Settled on run 40 before the RTL edit. The check takes every pin's activity from the simulation. The
+       Chien context gate's output is annotated at 1.5 million edges a second, and a flop behind it takes 2.8 nW
+       against 1.03 uW for an idle ungated spare flop.
+     - ``make power-breakdown`` on the sign-off run of release 3.0, with each macro's clock edge rate
+   * - R2
+     - minor
+     - The enable loses about 85 ps at the gate, not 45 ps (a rising enable needs 87 to 100 ps of setup, and the
+       memory clock buffer took 47 ps at SS), and one enable path starts at ``rst_n``.
+     - The plan gives about +100 ps left and names the ``rst_n`` path.
+     - ``make macro-clocks`` (nine enable slacks at SS and FF), sign-off setup at SS
+   * - R3
+     - minor
+     - A gate drives one macro pin where the buffer drove two, so the slot macros are clocked some 9 ps earlier
+       at SS, not later. The gates' clock pins load the feed nets after the tree is balanced.
+     - The plan gives the right sign, and reports setup as well as hold into every macro. The repair after the
+       tree sees the added load.
+     - ``make macro-clocks``, the tree stage's latency lines
+   * - R4
+     - minor
+     - A gate set on the pin lies over the macro or in the channel's blockage, so legalization alone chose its
+       site, and its slew at SS is about 48 ps into 30 fF, not 40.
+     - The gate is put on the row straight above its pin, and placement fails if it ends more than 5 um away.
+     - The placement log
+   * - R5
+     - minor
+     - The RTL named ICGx1 and the layout swapped in ICGx8DC, which misleads timing before the swap and makes
+       equivalence compare different cells.
+     - A parameter of ``bchd_clock_gate`` chooses ICGx8DC in the RTL, and the flow changes only its Vt flavour.
+     - Equivalence of the placed and final netlists
+   * - R6
+     - minor
+     - A gate whose enable is tied to 1 passes every functional test, since ``ce_in`` still carries the access.
+     - The unit bench and an extra top-level bench count the clock edges at each macro against the cycles with
+       its enable high.
+     - Unit bench of the wrappers, extra bench, drawn mutants
+   * - R7
+     - minor
+     - ``test_mode`` is untimed in func, and the interface allows it to fall in mid-traffic. On the gate's enable
+       a late edge could shorten a macro's clock pulse.
+     - ``test_mode`` stays off the gate's enable and reaches only ``ce_in``, as before.
+     - Unit bench (test mode cases), the RTL
+   * - R8
+     - minor
+     - The syndrome bank takes a group every cycle on the sustained workload, so a gate there saves about
+       0.05 mW, not 0.43 mW.
+     - P2 is about 1.2 mW.
+     - Arithmetic on run 40
+   * - R9
+     - note
+     - Leaving out P2 to P5 holds only once R1 is settled. The hold margin into the macros is no argument against
+       register gates.
+     - R1 is settled. The reason given against P2 is now the skew between registers that gated branches bring.
+     - The plan
+   * - R10
+     - note
+     - The saving is 19.10 mW, the larger gates cost about 0.05 mW, the unit table leaves out the fixed 12.5 mW
+       without saying so, and the steady-state slot duty is 8.71% against the run's 8.00%.
+     - Corrected in the plan, with the steady-state figure.
+     - The plan
+   * - R11
+     - note
+     - Modes and scan still counted four gates, and the integration notes and the list of checks lacked the new
+       points.
+     - Modes and scan names the macro gates, the checks list the edge counts, scan shift and reset simulations,
+       and the integration notes give the new power figure.
+     - Specification, integration notes

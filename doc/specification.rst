@@ -512,9 +512,10 @@ shift simulation expects that inversion. The RTL leaves ``scan_out`` at 0 and ``
 chains are stitched after synthesis.
 
 The RTL gates the clocks of four wide banks that hold their value most of the time or during stalls: the key
-equation's input bank and hand-off register and the Chien search's context and coefficient banks. Every gate is a
-``bchd_clock_gate`` with ``scan_en`` on its test enable, so in shift every gated flop gets its clock. ``test_mode``
-holds the SRAM enables low, so the macros stay off while the chains shift.
+equation's input bank and hand-off register and the Chien search's context and coefficient banks. From release
+3.0 it also gates each SRAM's clock by the SRAM's access enable (section Release 3.0: power recovery). Every
+gate is a ``bchd_clock_gate`` with ``scan_en`` on its test enable, so in shift every gated flop and every macro
+gets its clock. ``test_mode`` holds the SRAM enables low, so the macros stay off while the chains shift.
 
 Port budgets
 ------------
@@ -912,7 +913,8 @@ Release 3.0: power recovery
 Release 3.0 is a new base layout on release 2.1's outline, pins and ports, so that the controller top takes it
 unchanged, with the specification's goal of at most 36.0 mW on the workload run at TT (``power_mw`` as the
 sign-off's power check computes it). Release 2.1 takes 52.37 mW (run 40). This plan was written before any RTL
-edit of the release; the review of it is in the Luoyang-BCHD design review, section Release 3.0 power plan.
+edit of the release and corrected after its review, which is in the Luoyang-BCHD design review, section Release
+3.0 power plan.
 
 Where release 2.1's power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -958,7 +960,7 @@ Everything that rests on the macros' typical-only views is an estimate.
      - 34.27
      - 21.77 from Liberty, of which 20.59 is the clock pins
 
-By unit, with the flow's own cells apart:
+By unit, with the flow's own cells apart and without the fixed 12.5 mW:
 
 .. list-table::
    :header-rows: 1
@@ -1042,6 +1044,12 @@ workload run enables each slot macro in 8.00% of the cycles and the erasure list
 configuration and the spares) costs 0.74 uW, its clock pin and leakage, and that is what a clock gate saves in
 each cycle in which it stays shut.
 
+The power check takes every pin's activity from the workload's simulation of the netlist, clock pins included,
+so a gated clock pin is charged at its gated rate. Run 40 shows it on the gates already in the design: the
+Chien search's context gate passes 1.5 million edges a second against the clock's 1,700 million, and a flop
+behind it (``psi_constant[0]``) takes 2.8 nW against 1.03 uW for an idle ungated flop of the same kind (a spare
+flop).
+
 The plan
 ~~~~~~~~
 
@@ -1055,11 +1063,11 @@ The plan
      - Decision
    * - P1
      - One clock gate per SRAM, enabled by the macro's access enable
-     - -19.11 mW
+     - -19.10 mW
      - Done in release 3.0
    * - P2
      - Clock gates on registers whose enable is low most of the time
-     - -1.6 mW
+     - -1.2 mW
      - Not in release 3.0: figures and reason below
    * - P3
      - Clock trees
@@ -1074,39 +1082,49 @@ The plan
      - up to -3.1 mW
      - Not in release 3.0: it is a matter of the flow, not the RTL
 
-With P1 alone the estimate is 52.37 - 19.11 + 0.03 (the nine gates) - 0.12 (the memory clock buffers) =
-33.17 mW, 2.8 mW under the goal. The layout is placed and routed anew, so the cells' share can move by some
-tenths of a milliwatt either way.
+With P1 alone the estimate is 52.37 - 19.10 + 0.05 (the nine gates) - 0.12 (the memory clock buffers) =
+33.20 mW, 2.8 mW under the goal. The workload run's slot duty of 8.00% includes its fill and drain; at the
+steady state's 743 words of 8,528 cycles (8.71%) the estimate is 0.13 mW higher. The layout is placed and routed
+anew, so the cells' share can move by some tenths of a milliwatt either way.
 
 P1, the SRAM clock gates. Each wrapper (``bchd_sram_256x34`` and ``bchd_sram_64x28``) instantiates one
 ``bchd_clock_gate``, the project's clock-gate wrapper around the kit's integrated clock gate, between its clock
-input and the macro's ``clk``. Its enable is the macro's own access enable, ``enable & ~test_mode``, which also
-stays on ``ce_in``, so that the macro sees exactly the accesses it saw before and an open gate changes nothing.
-Its test enable is ``scan_en``, as for the four gates already in the design, so the wrappers gain a ``scan_en``
-input. A gated macro sees a clock edge only in a cycle in which it is enabled. The saving of each 256x34 is
-2.289 mW x (1 - 0.0800) = 2.106 mW, eight of them 16.85 mW, and of the 64x28 2.288 mW x (1 - 0.0088) =
-2.268 mW: 19.11 mW in all. The gates cost their own clock pins, about 3 uW each from the four gates already in
-the design, 0.03 mW for nine.
+input and the macro's ``clk``. Its enable is the wrapper's ``enable``, and ``ce_in`` stays ``enable &
+~test_mode``, so that the macro sees exactly the accesses it saw before and an open gate changes nothing.
+``test_mode`` stays off the gate, so its edge, which the interface allows in mid-traffic, still reaches only
+``ce_in`` as it does today and cannot shorten a clock pulse. Its test enable is ``scan_en``, as for the four
+gates already in the design, so the wrappers gain a ``scan_en`` input. The gate's cell is chosen in the RTL: a
+parameter of ``bchd_clock_gate`` selects the kit's ICGx8DC for the macro gates and leaves the ICGx1 for the
+others, and the flow only moves it to the low-Vt flavour of the clock cells. A gated macro sees a clock edge
+only in a cycle in which it is enabled. The saving of each 256x34 is 2.287 mW x (1 - 0.0800) = 2.104 mW, eight
+of them 16.83 mW, and of the 64x28 2.287 mW x (1 - 0.0088) = 2.267 mW: 19.10 mW in all. The larger gates cost
+about 5 uW each, 0.05 mW for nine.
 
 * Enable timing at SS. The enables reach ``ce_in`` today with at least +186 ps of setup slack at SS (slot 0,
-  from the correction stage's skid register). The gate's latch needs about 60 to 75 ps of setup at SS against
-  the macro's 50 ps (55 with the typical-only derate), and the gate is clocked one buffer earlier than the macro
-  was, about 25 ps, so the enable paths lose some 45 ps and keep well over 100 ps. The sign-off times the
-  gate's setup and hold from its Liberty arcs, with gated-clock checks on; the flow's repair sees the same arcs.
+  from the correction stage's skid register). The gate's latch needs 87 to 100 ps of setup at SS for a rising
+  enable against the macro's 55 ps (50 with the typical-only derate), and the gate is clocked one memory clock
+  buffer earlier than the macro was, about 47 ps at SS, so the enable paths lose some 85 ps and keep about
+  +100 ps. One enable path starts at ``rst_n``, through the syndrome bank's read enable. The sign-off times the
+  gate's setup and hold from its Liberty arcs, with gated-clock checks on, and ``make macro-clocks`` reports
+  the nine enable slacks at SS and FF on the sign-off's parasitics.
 * The clock tree. The macros' clock pins are off the core net during tree building today and each macro, or
   pair of macros that face one channel, then gets a memory clock buffer fed from the net that feeds the nearest
   leaf buffer, so that the macros are clocked with the registers round them. In release 3.0 each gate takes that
-  buffer's place: the placement step finds each macro's gate by query (the driver of the macro's ``clk`` pin),
-  moves it to the pin, which is at the top of the macro's channel edge, and sizes it for the pin's 25 fF (the
-  kit's ICGx8DC, whose output slew at SS is about 40 ps into 30 fF, under the 55 ps of the tree). Tree
-  building leaves the gates' clock pins off the core net, and afterwards each gate's clock pin joins the net
-  that feeds the nearest ungated leaf buffer, as the memory clock buffers did. No gated net gets a tree of its
-  own, because each has one load.
-* Hold into the macros at FF. Release 2.1's worst hold path is +12.4 ps at FF into slot SRAM 0's ``wd_in``.
-  The gate's clock-to-output delay at FF is a few picoseconds more than the buffer's it replaces, so the macro's
-  clock edge moves later and the hold slack falls by as much. The flow's hold repair, with its 12 ps margin at
-  CTS and after routing, adds delay on the inputs that need it, and the layout records hold into every macro at
-  FF and the insertion delay at each macro's clock pin against the registers that feed it.
+  buffer's place: the placement step finds each macro's gate by query (the driver of the macro's ``clk`` pin)
+  and puts it on the row straight above the pin, which is 0.6 um below the top of the macro's channel edge, in
+  the channel's mouth, and fails if legalization leaves it more than 5 um from the pin. ICGx8DC gives about
+  48 ps of slew at SS into 30 fF, under the tree's 55 ps aim and the sign-off's 60 ps at TT. Tree building
+  leaves the gates' clock pins off the core net, and afterwards each gate's clock pin joins the net that feeds
+  the nearest ungated leaf buffer, as the memory clock buffers did. The nine gates' clock pins (5.7 fF each,
+  against 2.3 fF for the five buffers' inputs) load those nets after the tree is balanced, so the timing
+  repair that follows sees them. No gated net gets a tree of its own, because each has one load.
+* Hold and setup at the macros. Release 2.1's worst hold path is +12.4 ps at FF into slot SRAM 0's ``wd_in``.
+  The memory clock buffer drove two macro pins, and a gate drives one, so the slot macros' clock arrives some
+  9 ps earlier at SS and 6 ps earlier at FF (Liberty, at the kit's tables). Hold into them improves by as much,
+  setup into their inputs loses as much, and the read path gains it. The flow's hold repair, with its 12 ps
+  margin at CTS and after routing, still sees every macro input, and ``make macro-clocks`` records setup and
+  hold into every macro at SS and FF and the insertion delay at each macro's clock pin against the registers
+  that feed it.
 * Read data on a stopped clock. The correction stage and the syndrome bank use read data in the cycle after an
   enabled read and only then. A shut gate gives the macro no edge, so its output holds, exactly as a disabled
   macro holds it on a running clock today; the behavioural models hold it either way.
@@ -1116,17 +1134,19 @@ the design, 0.03 mW for nine.
   the first low phase after power-up the latch is unknown, and so are the enables, which come from registers
   that reset clears, so no access can be lost that was asked for.
 * Scan shift and test mode. In shift ``scan_en`` opens every gate, so the macros are clocked with ``ce_in`` low
-  and keep their contents, as now. In capture ``test_mode`` holds the enables low and the gates shut. The
-  macros stay out of the chains. The sign-off's shift mode times the macros' pins as before.
+  and keep their contents, as now. With ``test_mode`` at 1 and ``scan_en`` at 0 a gate opens on an access as in
+  functional operation, and ``ce_in`` stays low. The macros stay out of the chains. The sign-off's shift mode
+  times the macros' pins as before.
 
 P2, register gates. The estimate is 0.74 uW a flop for each cycle in which a gate would be shut. The erasure
 locator's 867 flops change in 0.05% of cycles (about 0.63 mW for a gate that opens only while it computes),
-landing's 866 in under 1% but load one beat in four (0.48 mW), the syndrome bank's 768 accumulate for about a
-quarter of each codeword (0.43 mW) and the register block's 270 run at half rate (under 0.1 mW): about 1.6 mW
-in all. The key equation's 4,217 flops are busy in 744 of every 1,066 cycles, and its two wide idle banks
-already have gates. None of these is done in release 3.0: P1 alone meets the goal with 2.8 mW to spare, and
-each register gate adds a gated branch to the core tree, which the tree builder balances only coarsely, while
-hold at FF has 12.4 ps to spare. They stand as the next step, with these figures, if the goal tightens.
+landing's 866 in under 1% but load one beat in four (0.48 mW), and the register block's 270 run at half rate
+(under 0.1 mW). The syndrome bank takes a group every cycle on the sustained workload, so a gate there would
+shut only in the run's fill and drain (about 0.05 mW). That is about 1.2 mW in all. The key equation's 4,217
+flops are busy in 744 of every 1,066 cycles, and its two wide idle banks already have gates. None of these is
+done in release 3.0, because P1 alone meets the goal with 2.8 mW to spare, and each register gate adds a gated
+branch of some hundreds of flops to the core tree, which the tree builder balances only coarsely, at the cost
+of skew between registers. They stand as the next step, with these figures, if the goal tightens.
 
 P3, clock trees. The trees take 2.58 mW, 1.92 of it switching on 375 clock nets, which is set by the 8,426 flop
 clock pins and the wire to them. P1 takes the five memory clock buffers (0.12 mW) out of the tree and puts the
@@ -1143,9 +1163,13 @@ the layout of release 3.0 reports their power again.
 What is checked. The locked bench runs on the RTL and the netlists, with the workload still at 1,066 cycles a
 codeword. A unit bench of each gated wrapper checks read data held across idle cycles, back-to-back accesses on
 one slot and on neighbouring slots, a read in the first cycle after reset and test mode, each against an
-ungated reference model. The drawn mutants, coverage and the equivalence of the final netlist with the RTL run
-as before, and the layout reports the gates' enable slack at SS, hold into every macro at FF and the clock
-insertion at the macro pins.
+ungated reference model, and counts the clock edges at the macro against the cycles with its enable high, which
+no functional check can see. An extra top-level bench counts the same at all nine macros on a run of the
+workload's vectors, with ``test_mode`` at 1 and ``scan_en`` at 0 for part of it. The drawn mutants, coverage,
+the scan shift simulation, the four-state reset simulation and the equivalence of the final netlist with the
+RTL run as before. The layout reports the gates' enable slack, setup and hold into every macro and the clock
+insertion at the macro pins, and the power breakdown of the sign-off run lists the nine macro clock pins with
+their edge rate.
 
 Verification
 ------------
