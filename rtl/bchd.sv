@@ -150,6 +150,7 @@ module bchd #(
   bchd_slot_buffer u_slot_buffer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .test_mode          (test_mode),
     .land_slot_available(land_slot_available),
     .land_slot          (land_slot),
@@ -225,6 +226,7 @@ module bchd #(
 
   bchd_sram_64x28 u_erasure_list (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .enable    (list_enable),
     .write     (list_port_write),

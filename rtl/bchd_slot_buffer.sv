@@ -8,6 +8,7 @@ module bchd_slot_buffer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 test_mode,
 
   output logic                 land_slot_available,
@@ -112,6 +113,7 @@ module bchd_slot_buffer
 
     bchd_sram_256x34 u_sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .test_mode (test_mode),
       .enable    (write_here | synd_here | corr_here),
       .write     (write_here),

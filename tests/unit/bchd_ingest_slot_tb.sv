@@ -91,6 +91,7 @@ module bchd_ingest_slot_tb;
   bchd_slot_buffer u_slot_buffer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .test_mode          (1'b0),
     .land_slot_available(land_slot_available),
     .land_slot          (land_slot),
@@ -121,6 +122,7 @@ module bchd_ingest_slot_tb;
 
   bchd_sram_64x28 u_erasure_list (
     .clk       (clk),
+    .scan_en   (1'b0),
     .test_mode (1'b0),
     .enable    (list_read_enable | list_write),
     .write     (!list_read_enable && list_write),
@@ -140,6 +142,7 @@ module bchd_ingest_slot_tb;
 
   bchd_sram_256x34 u_probe_slot (
     .clk       (clk),
+    .scan_en   (1'b0),
     .test_mode (probe_test_mode),
     .enable    (probe_enable),
     .write     (probe_write),
@@ -150,6 +153,7 @@ module bchd_ingest_slot_tb;
 
   bchd_sram_64x28 u_probe_list (
     .clk       (clk),
+    .scan_en   (1'b0),
     .test_mode (probe_test_mode),
     .enable    (probe_enable),
     .write     (probe_write),
