@@ -1,0 +1,23 @@
+# Unit testbenches of the gated SRAM wrappers and the reset edges, run by the simulator on the RTL
+
+UNIT_BENCH_DIR ?= build/unit_benches
+UNIT_BENCH_MODELS = $(MEMORY_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_BENCHES := tests/unit/bchd_sram_gate_tb.sv
+
+# $(call unit_bench,bench file,plusargs): passes only on exit 0 with PASS as a line of its own
+define unit_bench
+@mkdir -p $(UNIT_BENCH_DIR)/$(basename $(notdir $(1)))
+printf '%s\n' $(RTL) $(UNIT_BENCH_MODELS) $(1) > $(UNIT_BENCH_DIR)/$(basename $(notdir $(1)))/files.f
+timeout $(SIMULATION_TIMEOUT) $(SIMULATOR) sim -f $(UNIT_BENCH_DIR)/$(basename $(notdir $(1)))/files.f \
+  --top $(basename $(notdir $(1))) --seed $(SIMULATION_SEED) --threads $(SIMULATION_THREADS) \
+  --build-threads $(SIMULATION_THREADS) --timescale 1ns/1ps $(2) > $(UNIT_BENCH_DIR)/$(basename $(notdir $(1)))/sim.log 2>&1 \
+  || { tail -20 $(UNIT_BENCH_DIR)/$(basename $(notdir $(1)))/sim.log; exit 1; }
+@grep -qx PASS $(UNIT_BENCH_DIR)/$(basename $(notdir $(1)))/sim.log \
+  || { tail -20 $(UNIT_BENCH_DIR)/$(basename $(notdir $(1)))/sim.log; echo "$(1): no PASS"; exit 1; }
+@echo "$(1): PASS"
+endef
+
+unit-benches: $(RTL) $(UNIT_BENCHES)
+	$(foreach bench,$(UNIT_BENCHES),$(call unit_bench,$(bench))$(newline))
+
+.PHONY: unit-benches
