@@ -4,6 +4,7 @@ include tools/bchd.mk
 include tools/owncheck.mk
 include flow/repair_area.mk
 include tools/mutant_proofs.mk
+include tools/unit_benches.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SETUP_DIR := build/flow/setup
@@ -437,6 +438,25 @@ drc-windows: $(GDS)
 
 .PHONY: neighbour-occupancy drc-windows
 
+
+# Clocks at the macros on the sign-off's parasitics: insertion at each clock pin against the registers that
+# feed the macro, setup and hold into it, and its clock gate's enable, at SS and FF
+MACRO_CLOCKS_DIR := build/macro_clocks
+macro-clocks: $(FINAL).def
+	@for corner in SS FF; do test build/signoff/bchd/parasitics/$$corner.spef -nt $(FINAL).def \
+	  || { echo "macro clocks: the sign-off's $$corner.spef is missing or older than $(FINAL).def"; exit 1; }; done
+	@mkdir -p $(MACRO_CLOCKS_DIR)
+	@for corner in SS FF; do \
+	  env SETUP_TCL=$(abspath $(SETUP)) IN=$(abspath $(FINAL)) CORNER=$$corner \
+	    SPEF=$(abspath build/signoff/bchd/parasitics)/$$corner.spef SDC=$(abspath $(FUNC_SDC)) \
+	    openroad -no_init -threads 4 -exit flow/macro_clocks.tcl > $(MACRO_CLOCKS_DIR)/$$corner.log 2>&1 \
+	    || { grep -v "^read \|STA-1212" $(MACRO_CLOCKS_DIR)/$$corner.log | tail -10; exit 1; }; \
+	  grep "^macro clock:" $(MACRO_CLOCKS_DIR)/$$corner.log; \
+	done > $(MACRO_CLOCKS_DIR)/macro_clocks.part || exit 1; \
+	  mv $(MACRO_CLOCKS_DIR)/macro_clocks.part $(MACRO_CLOCKS_DIR)/macro_clocks.txt
+	@cat $(MACRO_CLOCKS_DIR)/macro_clocks.txt
+
+.PHONY: macro-clocks
 
 # Power of a whole sign-off run by category, macro, unit and cell class, from its own figures and instance table
 POWER_RUN ?= build/signoff/bchd

@@ -30,27 +30,33 @@ foreach port {scan_en test_mode} {
 }
 detailed_placement
 
-# Memory clock pins off the core net. Left on it, the tree builder gives the macros a tree of their own with
+# Macro clock gates off the core net. Left on it, the tree builder gives the macros a tree of their own with
 # a much shorter insertion delay than the registers, and every macro input then needs a long chain of hold
-# buffers.
-set memory_clocks {}
+# buffers. Each gate drives its macro's clock pin alone and stands at that pin since placement.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  lappend memory_clocks [list $pin $x $y]
-  $pin disconnect
+  foreach pin [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set gate [$pin getInst]
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_gates [list $gate_clock [$inst getName]]
+      $gate_clock disconnect
+    }
+  }
+}
+if {[llength $macro_gates] != 9} {
+  error "cts: [llength $macro_gates] macro clock gates found, not 9"
 }
 
 # Trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 detailed_placement
 
-# Memory clock pins on the register tree. Each macro, or each pair whose pins face one channel, gets a buffer
-# of its own, fed from the net that feeds the nearest leaf buffer, so that the macros are clocked with the
-# registers around them. A macro clock pin loads 25 fF, and left straight on a tree net it slows every leaf
-# of that net. Nets behind a clock gate are left out, since a macro there would lose its clock whenever the
-# gate closes.
+# Macro clock gates on the register tree. Each gate's clock pin joins the net that feeds the nearest leaf
+# buffer, so that the macro is clocked with the registers around it, one gate delay after that net as its
+# neighbours are one buffer delay after it. Nets behind a clock gate are left out, since the macro would lose
+# its clock whenever that gate closes.
 proc ungated {net} {
   while {[$net getName] ne "clk"} {
     set driver [lindex [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0]
@@ -74,22 +80,9 @@ foreach clock_pin [all_registers -clock clk -clock_pins] {
   }
 }
 
-set groups {}
-foreach entry [lsort -real -index 1 $memory_clocks] {
-  lassign $entry pin x y
-  set last [lindex $groups end]
-  if {[llength $last] && abs([lindex $last end 1] - $x) <= $memory_pair_distance * $dbu \
-      && abs([lindex $last end 2] - $y) <= $memory_pair_distance * $dbu} {
-    lset groups end [concat $last [list $entry]]
-  } else {
-    lappend groups [list $entry]
-  }
-}
-
-set index 0
-foreach group $groups {
-  set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / [llength $group]}]
+foreach entry $macro_gates {
+  lassign $entry gate_clock macro
+  lassign [$gate_clock getAvgXY] found x y
   set best ""
   set best_distance 1e30
   dict for {name feed} $feeds {
@@ -102,17 +95,9 @@ foreach group $groups {
       }
     }
   }
-  set loads {}
-  foreach entry $group {
-    [lindex $entry 0] connect $best
-    lappend loads [sta::db_to_sta_pin [lindex $entry 0]]
-  }
-  insert_buffer -buffer_cell $memory_clock_buffer -load_pins $loads -buffer_name memory_clock_$index \
-    -net_name memory_clock_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
-  puts [format "cts: memory clock %d drives %s from %s, %.1f um away" $index \
-    [join [lmap entry $group { [[lindex $entry 0] getInst] getName }] " and "] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
-  incr index
+  $gate_clock connect $best
+  puts [format "cts: macro clock gate %s of %s on %s, %.1f um away" [[$gate_clock getInst] getName] $macro \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
 

@@ -26,6 +26,29 @@ foreach region [$block getRegions] {
 }
 global_placement -timing_driven -incremental -density $place_density
 
+# Macro clock gates on the row above their pins, in the low-Vt flavour of the clock cells. Each is found as the
+# driver of its macro's clock pin. The pins sit 0.6 um below the top of the macros' channel edges, so the row
+# above a macro is the mouth of its channel.
+set dbu [$block getDbUnitsPerMicron]
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  set gate ""
+  foreach pin [[$clock_pin getNet] getITerms] {
+    if {[$pin isOutputSignal]} { set gate [$pin getInst] }
+  }
+  if {$gate eq "" || ![string match ICGx8DC* [[$gate getMaster] getName]]} {
+    error "place: the clock pin of [$inst getName] is not driven by a macro clock gate"
+  }
+  $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate_cell]
+  lassign [$clock_pin getAvgXY] found x y
+  set width [[$gate getMaster] getWidth]
+  $gate setLocation [expr {max([[$block getCoreArea] xMin], $x - $width / 2)}] [[$inst getBBox] yMax]
+  $gate setPlacementStatus PLACED
+  lappend macro_gates [list $gate $clock_pin]
+}
+
 # Spare clusters, then the scan chains by where the flops now stand
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -39,11 +62,24 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Spares stay where the first legalization put them, so that no later one pulls a cluster apart.
+# Spares and the macro clock gates stay where the first legalization put them, so that no later one pulls a
+# cluster apart or moves a gate off its pin.
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
+}
+foreach entry $macro_gates {
+  lassign $entry gate clock_pin
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set distance [expr {double(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / $dbu}]
+  puts [format "place: clock gate %s %.1f um from the clock pin of %s" [$gate getName] $distance \
+    [[$clock_pin getInst] getName]]
+  if {$distance > 5.0} {
+    error "place: clock gate [$gate getName] ended [format %.1f $distance] um from its pin, over 5 um"
+  }
+  $gate setPlacementStatus FIRM
 }
 improve_placement
 estimate_parasitics -placement

@@ -88,8 +88,8 @@ set clock_max_skew 30
 set clock_max_slew 55
 set tree_options {}
 set clock_balance_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set memory_clock_buffer BUFx12f_ASAP7_75t_L
-set memory_pair_distance 6.0
+# A macro clock pin loads 25 fF, which ICGx1 drives with some 170 ps of slew at SS, and ICGx8DC with about 40
+set macro_clock_gate_cell ICGx8DC_ASAP7_75t_L
 
 # Stage margins, in ps, for repair and the endpoint correlation
 set place_setup_margin 70
