@@ -21,3 +21,21 @@ unit-benches: $(RTL) $(UNIT_BENCHES)
 	$(foreach bench,$(UNIT_BENCHES),$(call unit_bench,$(bench))$(newline))
 
 .PHONY: unit-benches
+
+# Hand-made mutants of the slot SRAM wrapper's clock gate against the unit bench, since a gate that opens too
+# often changes no data and the top-level bench cannot see it
+GATE_MUTANTS_DIR := build/gate_mutants
+GATE_MUTANTS ?= tests/cases/gate_mutants.tsv
+gate-mutants: design.json $(RTL) $(GATE_MUTANTS) scripts/refresh_mutants.py tests/unit/bchd_sram_gate_tb.sv
+	rm -rf $(GATE_MUTANTS_DIR)
+	python3 scripts/refresh_mutants.py files --design design.json --mutants $(GATE_MUTANTS) --target bchd_sram_256x34.sv \
+	  --bench tests/unit/bchd_sram_gate_tb.sv --pass-line PASS --fail-text "bchd_sram_gate_tb: " \
+	  --models $(UNIT_BENCH_MODELS) --out $(GATE_MUTANTS_DIR)
+	@for name in $$(cat $(GATE_MUTANTS_DIR)/mutants.txt); do \
+	  timeout $(SIMULATION_TIMEOUT) $(SIMULATOR) sim -f $(GATE_MUTANTS_DIR)/$$name/files.f --top bchd_sram_gate_tb \
+	    --seed $(SIMULATION_SEED) --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --timescale 1ns/1ps \
+	    > $(GATE_MUTANTS_DIR)/$$name/run_unit.log 2>&1; echo $$? > $(GATE_MUTANTS_DIR)/$$name/run_unit.status; \
+	done
+	python3 scripts/refresh_mutants.py verdict --out $(GATE_MUTANTS_DIR)
+
+.PHONY: gate-mutants
