@@ -165,13 +165,13 @@ include tools/eco.mk
 
 # Whole sign-off of the routed layout against release 2.1's outline and pins, the own checks on its netlist and
 # DEF, the spare check on a damaged copy, the stage margins, the repair-area breakdown, the hand-made mutants of
-# the refresh and CORRECTED_MAX logic and the DRC windows. The layer RC correlation runs last, and fails while
+# the refresh and CORRECTED_MAX logic, the unit benches with the clock-gate mutants and the DRC windows. The layer RC correlation runs last, and fails while
 # its target is missed.
 signoff: $(FINAL).odb $(GDS) $(RELEASE_2_1_DEF)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_ROUTED=--routed
 	$(MAKE) spares-damaged CHECK_DEF=$(FINAL).def
-	$(MAKE) stage-margins repair-area refresh-mutants corrected-max-mutants
+	$(MAKE) stage-margins repair-area refresh-mutants corrected-max-mutants unit-benches gate-mutants
 	$(MAKE) drc-windows
 	$(MAKE) rc-correlation
 
@@ -329,7 +329,7 @@ test:
 	$(MAKE) --no-print-directory --output-sync=recurse -j5 ci-model ci-mutants ci-coverage ci-bench ci-layout
 
 ci-model:
-	$(call timed,model-test)
+	$(call timed,model-test unit-benches gate-mutants)
 
 ci-mutants:
 	$(call timed,signoff-sources-mutants)

@@ -391,13 +391,15 @@ cases by hand. Findings E1 to E15 are that review's, and the plan now carries ev
      - Codewords sent in the register reset must not count, and an event at the release edge was not planned.
      - The ``register_reset`` run sends codewords during the reset and reads 0x38 in the first cycle after it.
        A sweep of the release edge around an event was not added.
-     - ``register_reset``; the release-edge sweep stays open
+     - ``register_reset``; from release 3.0 the extra bench ``bchd_reset_edges_tb`` sweeps the release edge over
+       nine register-clock offsets around each event in both clock phases, and checks the exact boundary
    * - E13
      - minor
      - No access to 0x38 in the first cycle after a core reset.
      - The ``core_reset`` run holds the value across a reset that drops a codeword. The first-cycle access after
        a core reset reads ``REFRESH_THRESHOLD`` only.
-     - ``core_reset``; the first-cycle read of 0x38 stays open
+     - ``core_reset``; from release 3.0 the extra bench ``bchd_reset_edges_tb`` reads 0x38 at the release edge
+       and in the first register cycle after four core resets, on even and odd ``clk`` edges
    * - E14
      - minor
      - The new flops keep their spare names, and the gate list resolves differently in the two netlists.
@@ -500,3 +502,31 @@ and the plan now carries every fix.
      - Modes and scan names the macro gates, the checks list the edge counts, scan shift and reset simulations,
        and the integration notes give the new power figure.
      - Specification, integration notes
+
+The testbench work of release 3.0 found two more cases, from the interface and a short experiment on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E16
+     - minor
+     - A codeword whose last beat is taken one ``clk`` cycle before ``rst_n`` is sampled low (two when the beat
+       falls between register edges) is not counted, since its event is still in the correction stage and the
+       pulse stretcher, which the core reset clears. The interface said that a core reset keeps the registers and
+       that every codeword sent counts once.
+     - Not fixed in release 3.0. The interface now states the two cycles. Counting such a codeword needs the
+       event path to survive a core reset, an RTL change for a later release.
+     - Open. The extra bench avoids those two cycles; the experiment that shows the loss is not in the repository.
+   * - E17
+     - note
+     - A codeword whose last beat goes one register cycle before the register reset's release still counts,
+       which a literal reading of the interface's register reset forbids.
+     - The interface gives the exact rule: the event counts when the register edge that takes it in sees the
+       reset released.
+     - ``bchd_reset_edges_tb``

@@ -443,15 +443,19 @@ A core reset (``rst_n`` low for at least one ``clk`` cycle) drops every codeword
 partly sent on the output, and frees every slot. ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n``
 is low. The registers, counters and ``irq`` keep their values. ``s_axis_tready`` rises at the first ``clk`` edge
 at which ``rst_n`` is sampled high, so a beat offered in the first cycle after the reset is accepted at the end
-of that cycle, as the first beat of a new codeword.
+of that cycle, as the first beat of a new codeword. A codeword whose last output beat is taken one ``clk`` cycle
+before ``rst_n`` is sampled low, or two when that beat falls between ``s_axil_aclk`` edges, is not counted,
+because its event is still on its way to the registers and the core reset drops it.
 
 A register reset (``s_axil_aresetn`` low for at least one ``s_axil_aclk`` cycle) returns every register to its
 reset value. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and
 ``irq`` are low while it is asserted. The readies rise at the first edge at which ``s_axil_aresetn`` is sampled
 high, so a transfer offered in the first cycle after the reset is accepted in that cycle. Codewords in
 flight continue undisturbed, but the codewords sent while the reset is asserted are not counted and set no
-``IRQ_STATUS`` bit, and those landing while ``CTRL`` is at its reset value are decoded with ``ERASURE_EN`` = 1.
-``REFRESH_THRESHOLD`` returns to 0, so no codeword sets bit 3 until firmware writes it again, and
+``IRQ_STATUS`` bit. A codeword counts exactly when ``s_axil_aresetn`` is sampled high at the ``s_axil_aclk`` edge
+that takes its event in, the second or third ``clk`` edge after its last output beat is taken, so a codeword
+whose last beat goes one ``s_axil_aclk`` cycle before the release still counts. Codewords landing while
+``CTRL`` is at its reset value are decoded with ``ERASURE_EN`` = 1. ``REFRESH_THRESHOLD`` returns to 0, so no codeword sets bit 3 until firmware writes it again, and
 ``CORRECTED_MAX`` returns to 0, so the codewords sent while the reset is asserted do not reach it either. A core
 reset leaves ``REFRESH_THRESHOLD``, ``CORRECTED_MAX``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` as they are.
 

@@ -1164,8 +1164,9 @@ What is checked. The locked bench runs on the RTL and the netlists, with the wor
 codeword. A unit bench of each gated wrapper checks read data held across idle cycles, back-to-back accesses on
 one slot and on neighbouring slots, a read in the first cycle after reset and test mode, each against an
 ungated reference model, and counts the clock edges at the macro against the cycles with its enable high, which
-no functional check can see. An extra top-level bench counts the same at all nine macros on a run of the
-workload's vectors, with ``test_mode`` at 1 and ``scan_en`` at 0 for part of it. The drawn mutants, coverage,
+no functional check can see. A top-level bench may not look inside the design, so six hand-made mutants of the
+slot wrapper's gate (enable or test enable tied, ``test_mode`` on the gate, the gate bypassed, ``ce_in`` without
+``test_mode``) run against the unit bench in ``make gate-mutants``, and each must fail it. The drawn mutants, coverage,
 the scan shift simulation, the four-state reset simulation and the equivalence of the final netlist with the
 RTL run as before. The layout reports the gates' enable slack, setup and hold into every macro and the clock
 insertion at the macro pins, and the power breakdown of the sign-off run lists the nine macro clock pins with

@@ -1,17 +1,15 @@
 #!/usr/bin/env python3
-"""Hand-made mutants of the ECO's refresh logic, each with a file list for the patched testbench, and the verdict
-of their runs."""
+"""Hand-made mutants of one RTL file, each with a file list for a testbench, and the verdict of their runs."""
 
 import argparse
 import json
 import sys
 from pathlib import Path
 
-TARGET = "bchd_regs.sv"
 
 
 def fail(message):
-    print(f"refresh mutants: {message}", file=sys.stderr)
+    print(f"mutants: {message}", file=sys.stderr)
     sys.exit(2)
 
 
@@ -32,9 +30,9 @@ def read_mutants(path):
 def files(args):
     design = json.loads(Path(args.design).read_text())
     sources = design["files"]
-    regs = [path for path in sources if Path(path).name == TARGET]
+    regs = [path for path in sources if Path(path).name == args.target]
     if len(regs) != 1:
-        fail(f"{args.design} names {len(regs)} files called {TARGET}")
+        fail(f"{args.design} names {len(regs)} files called {args.target}")
     text = Path(regs[0]).read_text()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -50,17 +48,19 @@ def files(args):
     for name, body in folders.items():
         folder = out / name
         folder.mkdir(exist_ok=True)
-        (folder / TARGET).write_text(body)
-        listed = [str(folder / TARGET) if path == regs[0] else path for path in sources]
-        listed += args.models + design["bench"]["files"]
+        (folder / args.target).write_text(body)
+        listed = [str(folder / args.target) if path == regs[0] else path for path in sources]
+        listed += args.models + (args.bench or design["bench"]["files"])
         (folder / "files.f").write_text("\n".join(listed) + "\n")
     (out / "mutants.txt").write_text("\n".join(names) + "\n")
-    print(f"refresh mutants: {len(names) - 1} mutants and the unchanged RTL in {out}")
+    (out / "verdict.json").write_text(json.dumps({"pass_line": args.pass_line, "fail_text": args.fail_text}) + "\n")
+    print(f"mutants: {len(names) - 1} mutants of {args.target} and the unchanged RTL in {out}")
 
 
 def verdict(args):
     out = Path(args.out)
     names = (out / "mutants.txt").read_text().split()
+    texts = json.loads((out / "verdict.json").read_text())
     survivors = []
     failed = False
     for name in names:
@@ -72,9 +72,9 @@ def verdict(args):
             code = status.read_text().strip()
             log = status.with_suffix(".log").read_text(errors="replace") if status.with_suffix(".log").exists() else ""
             test = status.stem[len("run_"):]
-            if code == "0" and "BENCH PASS" in log:
+            if code == "0" and texts["pass_line"] in [line.strip() for line in log.splitlines()]:
                 outcomes.append((test, "pass"))
-            elif code in ("1",) and "BENCH FAIL" in log:
+            elif code in ("1",) and texts["fail_text"] in log:
                 outcomes.append((test, "fail"))
             else:
                 outcomes.append((test, f"no verdict (exit {code})"))
@@ -92,7 +92,7 @@ def verdict(args):
             survivors.append(name)
             print(f"{name:22s} SURVIVES  {text}")
     caught = len(names) - 1 - len(survivors)
-    print(f"refresh mutants: {caught} of {len(names) - 1} caught" + (f", surviving: {' '.join(survivors)}" if survivors else ""))
+    print(f"mutants: {caught} of {len(names) - 1} caught" + (f", surviving: {' '.join(survivors)}" if survivors else ""))
     if survivors or failed:
         sys.exit(1)
 
@@ -105,6 +105,10 @@ def main():
     make.add_argument("--mutants", required=True)
     make.add_argument("--models", nargs="+", default=[], help="memory and cell models")
     make.add_argument("--out", required=True)
+    make.add_argument("--target", default="bchd_regs.sv", help="name of the RTL file that the mutants change")
+    make.add_argument("--bench", nargs="+", help="testbench files, in place of the design's bench")
+    make.add_argument("--pass-line", default="BENCH PASS", help="a line of the log that a passing run prints")
+    make.add_argument("--fail-text", default="BENCH FAIL", help="text in the log of a run that fails its checks")
     judge = commands.add_parser("verdict")
     judge.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -47,3 +47,9 @@ reason = "reset and the sequencer only ever load the twelve phase codes, so no i
 start = "build/release_2_1/bchd.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the controller top places this block by release 2.1's abstract, so its ports, pins, pin order and outline must not change"
+
+# Register reset released around an event, and CORRECTED_MAX read in the first cycle after a core reset
+[[extra_bench]]
+top = "bchd_reset_edges_tb"
+files = ["tests/bchd_reset_edges_tb.sv"]
+plusargs = ["+seed=1"]
