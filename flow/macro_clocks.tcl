@@ -17,16 +17,28 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Launch and capture clock latency and the slack of the worst path, from the timer's own path report
+# Launch and capture clock latency and the slack of the worst path, from the timer's own path report. A path
+# from a port has no launch latency.
 proc worst_path {delay args} {
   sta::redirect_string_begin
   report_checks -path_delay $delay {*}$args -format full -digits 2
   set text [sta::redirect_string_end]
-  set latencies [regexp -all -inline {clock network delay \(propagated\)\s+([-0-9.]+)} $text]
-  if {![regexp {([-0-9.]+)\s+slack} $text -> slack] || [llength $latencies] != 4} {
+  set split [string first "data arrival time" $text]
+  if {![regexp {([-0-9.]+)\s+slack} $text -> slack] || $split < 0} {
     error "macro clocks: no $delay path for $args"
   }
-  return [list $slack [lindex $latencies 1] [lindex $latencies 3]]
+  set latency {}
+  foreach part [list [string range $text 0 $split] [string range $text $split end]] {
+    if {[regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $part -> value]} {
+      lappend latency [format %.1f $value]
+    } else {
+      lappend latency port
+    }
+  }
+  if {[lindex $latency 1] eq "port"} {
+    error "macro clocks: no capture latency on the $delay path for $args"
+  }
+  return [list $slack {*}$latency]
 }
 
 set block [ord::get_db_block]
@@ -46,9 +58,9 @@ foreach inst [$block getInsts] {
   lassign [worst_path min -to $inputs] hold hold_launch hold_capture
   lassign [worst_path max -to [get_pins $gate/ENA]] enable_setup
   lassign [worst_path min -to [get_pins $gate/ENA]] enable_hold
-  puts [format "macro clock: %-40s %s gate %s setup %7.1f hold %6.1f latency %6.1f against %6.1f (hold path %6.1f against %6.1f) enable setup %7.1f hold %6.1f ps" \
+  puts [format "macro clock: %-40s %s %s setup %6.1f (latency %s from %s) hold %6.1f (latency %s from %s) enable setup %6.1f hold %6.1f ps" \
     $name $::env(CORNER) [[[$block findInst $gate] getMaster] getName] \
-    $setup $hold $capture $launch $hold_capture $hold_launch $enable_setup $enable_hold]
+    $setup $capture $launch $hold $hold_capture $hold_launch $enable_setup $enable_hold]
   incr count
 }
 if {$count != 9} {
