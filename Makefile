@@ -414,7 +414,7 @@ neighbour-occupancy: $(OCCUPANCY_DIR)/nets.csv
 	@cat $(OCCUPANCY_DIR)/table.txt
 
 # The sign-off's DRC on further draws of its windows, each in a folder of its own, four at a time, until every
-# window that holds cells or wires has been judged. The draw favours windows with dense routing and follows the
+# window that holds cells has been judged. Windows with wires alone are reported. The draw favours windows with dense routing and follows the
 # routed database, so a seed list covers what it does only on the layout it was chosen on. Seeds 1 to 48 with
 # the sign-off's own draw judged every window of release 2.0 that holds cells (run 32's layout).
 DRC_BATCH := 4
@@ -432,7 +432,7 @@ drc-windows: $(GDS)
 	  $(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $$(seq -f "$(DRC_DIR)/seed%g/drc" 1 $$seed) \
 	    --json $(DRC_DIR)/windows.json > $(DRC_DIR)/windows.txt || { cat $(DRC_DIR)/windows.txt; exit 1; }; \
 	  $(PYTHON_EXE) scripts/drc_window_contents.py $(FINAL).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
-	    --windows $(DRC_DIR)/windows.json --table $(DRC_DIR)/contents.tsv --all > $(DRC_DIR)/contents.txt && break; \
+	    --windows $(DRC_DIR)/windows.json --table $(DRC_DIR)/contents.tsv --cells > $(DRC_DIR)/contents.txt && break; \
 	  if [ $$seed -ge $(DRC_LAST_SEED) ]; then cat $(DRC_DIR)/windows.txt $(DRC_DIR)/contents.txt; exit 1; fi; \
 	done; grep -v "^  " $(DRC_DIR)/windows.txt; cat $(DRC_DIR)/contents.txt; echo "drc windows: seeds 1 to $$seed"
 

@@ -1286,3 +1286,9 @@ applies release 2.1's testbench patch to that commit's bench and compares the re
 with the head's bench and vectors, file by file. The ECO's patches, gate list, assignment, sign-off configuration
 and make rules leave the head and stay at release 2.1's commit; its twenty hand-made mutants run on the base RTL
 (``make corrected-max-mutants``) beside the refresh mutants.
+
+Release 3.0 freezes the RTL again at commit ``f12d8d4``, which gates each SRAM's clock by its access enable
+(section Release 3.0: power recovery), after run 44 in the run table: the locked bench passes on the RTL and the
+netlists with 1,066 cycles a codeword, coverage is 100% of lines and branches, the drawn mutants meet their
+bars, and the final netlist is equivalent to the RTL. The unit bench of the gated wrappers, the reset-edge
+bench and the hand-made mutants of the gate came after it and changed no RTL.

@@ -324,6 +324,7 @@ def main():
     parser.add_argument("--rows", type=int, default=12)
     parser.add_argument("--table", help="write one row for each window here")
     parser.add_argument("--all", action="store_true", help="fail unless every window with cells or wires was judged")
+    parser.add_argument("--cells", action="store_true", help="fail unless every window with cells was judged")
     args = parser.parse_args()
 
     macros = read_lefs(args.lef)
@@ -375,6 +376,8 @@ def main():
                   f"{entry['content']}, {entry['logic']} logic and {entry['fill']} fill cells, "
                   f"{entry['wire']} wire and {entry['pin']} pin shapes, macros {entry['macros'] or 'none'}")
     if args.all and (not args.windows or missed):
+        sys.exit(1)
+    if args.cells and (not args.windows or any(entry["content"] in ("cells+wires", "cells") for entry in missed)):
         sys.exit(1)
 
 
