@@ -7,7 +7,7 @@ bchd,excepted_endpoints,0
 bchd,exceptions,4
 bchd,hold_slack_ns,0.012411
 bchd,period_ns,1.176
-bchd,power_mw,52.3734
+bchd,power_mw,33.3714
 bchd,setup_slack_ns,0.036305
 bchd,synth_cells,55805
 bchd,timed_endpoints,34117
