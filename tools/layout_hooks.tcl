@@ -4,6 +4,11 @@
 # constraints.
 lappend tree_options -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# Setup repair after the tree changes only the cells of failing paths. By default it sizes every cell for
+# slack and area and spends the slack of met paths down to the margin, which placement cannot foresee: on
+# release 3.0's netlist that put the placement stage's median excess over sign-off at 51.6 ps (run 45).
+lappend cts_repair_options -few_cells
+
 # Estimates foretell OpenRCX from the kit's extraction rules. On layer values alone the global-route estimate
 # put the median net 9% above OpenRCX, with 54% of the nets within 10%.
 # The forecast follows the tool's newest extraction engine unless told otherwise. Measured against the OpenRCX
