@@ -141,7 +141,7 @@ foreach corner {slow fast} {
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin {*}$cts_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -94,6 +94,7 @@ set macro_clock_gate_cell ICGx8DC_ASAP7_75t_L
 # Stage margins, in ps, for repair and the endpoint correlation
 set place_setup_margin 70
 set cts_setup_margin 30
+set cts_repair_options {}
 set route_setup_margin 20
 set hold_margin 12
 
