@@ -319,7 +319,8 @@ both want it in one cycle, the locator's read goes first and landing holds its w
 ``s_axis_tready`` if it must.
 
 The wrappers tie the macro's ``ce_in`` to ``enable & ~test_mode``, so the memories are off and keep their
-contents during test. Read data appears the cycle after an enabled read and is used in that cycle only. The
+contents during test. From release 3.0 each wrapper also gates the macro's clock with its ``enable`` (and
+``scan_en`` on the gate's test enable), so a macro is clocked only in the cycles in which it is accessed. Read data appears the cycle after an enabled read and is used in that cycle only. The
 kit's 256x34 model ORs a write into the old data, and its 64x28 is an empty stub, so the simulations use our own
 models (``sim/``). In them a write stores its data, every enabled access returns the old word, and the output
 holds while the macro is disabled.
