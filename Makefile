@@ -42,7 +42,7 @@ USAGE_CORRECTION := flow/technology/usage_correction.csv scripts/usage_correctio
   scripts/rc_correlation.py
 
 .PHONY: setup synth floorplan scan power-grid place cts global-route route repair gds picture-routed doc-images views signoff \
-  check-flow check-layout picture equivalence ci-flow FORCE
+  check-flow check-layout picture equivalence equivalence-final ci-flow FORCE
 
 # $(call content,stamp,files): a checksum file that is rewritten only when the sums of the files differ. Each
 # stage waits on one, so it runs again when the content of its inputs changes, not their dates.
@@ -170,6 +170,7 @@ include tools/eco.mk
 signoff: $(FINAL).odb $(GDS) $(RELEASE_2_1_DEF)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_ROUTED=--routed
+	$(MAKE) equivalence-final
 	$(MAKE) spares-damaged CHECK_DEF=$(FINAL).def
 	$(MAKE) stage-margins repair-area refresh-mutants corrected-max-mutants unit-benches gate-mutants
 	$(MAKE) drc-windows
@@ -258,6 +259,14 @@ build/equiv/result.txt: $(STAMPS)/equivalence.sum
 	$(call equivalence,$(RTL),$(PLACED).v,$(SYNTH_DIR)/stages,$(shell sed -n 's/^set slow_libs {\(.*\)}/\1/p' $(SETUP)) $(shell sed -n 's/^set macro_libs {\(.*\)}/\1/p' $(SETUP)))
 	echo "equivalent" > $@
 equivalence: build/equiv/result.txt
+
+# The same proof for the final netlist, with its clock trees, repairs and spares
+build/equiv_final/result.txt: $(FINAL).v $(RTL) tools/bchd.mk tools/remove_scan_outputs.py
+	rm -f $@
+	$(call equivalence,$(RTL),$(FINAL).v,$(SYNTH_DIR)/stages,$(shell sed -n 's/^set slow_libs {\(.*\)}/\1/p' $(SETUP)) $(shell sed -n 's/^set macro_libs {\(.*\)}/\1/p' $(SETUP)))
+	echo "equivalent" > $@
+build/equiv_final/result.txt: EQUIV_DIR = $(realpath build)/equiv_final
+equivalence-final: build/equiv_final/result.txt
 
 # Continuous integration: synthesis through placement, its checks and the equivalence proof
 ci-flow: check-flow check-layout equivalence picture
