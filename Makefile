@@ -422,28 +422,31 @@ $(OCCUPANCY_DIR)/nets.csv: $(OCCUPANCY_DIR)/segments.csv scripts/neighbour_occup
 neighbour-occupancy: $(OCCUPANCY_DIR)/nets.csv
 	@cat $(OCCUPANCY_DIR)/table.txt
 
-# The sign-off's DRC on further draws of its windows, each in a folder of its own, four at a time, until every
-# window that holds cells has been judged. Windows with wires alone are reported. The draw favours windows with dense routing and follows the
-# routed database, so a seed list covers what it does only on the layout it was chosen on. Seeds 1 to 48 with
-# the sign-off's own draw judged every window of release 2.0 that holds cells (run 32's layout).
+# The sign-off's DRC on further draws of its windows, each in a folder of its own, four at a time, and the check
+# that every window holding cells has been judged; windows with wires alone are reported. The draw favours
+# windows with dense routing and follows the routed database, so a seed list covers what it does only on the
+# layout it was chosen on. On release 3.0's layout seeds 1 to 32 judged all but two windows with cells, and
+# scripts/drc_seed_screen.py found the seeds after 32 whose draws hold those two (record of runs 43 to 48).
+# Seeds 1 to 48 did the same for release 2.0's layout.
 DRC_BATCH := 4
-DRC_LAST_SEED := 96
+DRC_SEEDS ?= $(shell seq 1 32) 47 63 64
 DRC_LEFS = $(shell python3 -c "import json; d = json.load(open('$(SETUP_DIR)/setup.json')); \
   print(' '.join(d['cell_lefs'] + d['macro_lefs']))")
 DRC_DIR := build/drc
 drc-windows: $(GDS)
 	rm -rf $(DRC_DIR) && mkdir -p $(DRC_DIR)
-	@seed=0; while :; do \
+	@set -- $(DRC_SEEDS); while [ $$# -gt 0 ]; do \
 	  for next in $$(seq 1 $(DRC_BATCH)); do \
-	    run=$$((seed + next)); \
+	    [ $$# -gt 0 ] || break; run=$$1; shift; \
 	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$run --out $(DRC_DIR)/seed$$run > $(DRC_DIR)/seed$$run.log 2>&1 & \
-	  done; wait; seed=$$((seed + $(DRC_BATCH))); \
-	  $(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $$(seq -f "$(DRC_DIR)/seed%g/drc" 1 $$seed) \
-	    --json $(DRC_DIR)/windows.json > $(DRC_DIR)/windows.txt || { cat $(DRC_DIR)/windows.txt; exit 1; }; \
-	  $(PYTHON_EXE) scripts/drc_window_contents.py $(FINAL).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
-	    --windows $(DRC_DIR)/windows.json --table $(DRC_DIR)/contents.tsv --cells > $(DRC_DIR)/contents.txt && break; \
-	  if [ $$seed -ge $(DRC_LAST_SEED) ]; then cat $(DRC_DIR)/windows.txt $(DRC_DIR)/contents.txt; exit 1; fi; \
-	done; grep -v "^  " $(DRC_DIR)/windows.txt; cat $(DRC_DIR)/contents.txt; echo "drc windows: seeds 1 to $$seed"
+	  done; wait; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) \
+	  --json $(DRC_DIR)/windows.json > $(DRC_DIR)/windows.txt || { cat $(DRC_DIR)/windows.txt; exit 1; }
+	$(PYTHON_EXE) scripts/drc_window_contents.py $(FINAL).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
+	  --windows $(DRC_DIR)/windows.json --table $(DRC_DIR)/contents.tsv --cells > $(DRC_DIR)/contents.txt \
+	  || { cat $(DRC_DIR)/windows.txt $(DRC_DIR)/contents.txt; exit 1; }
+	@grep -v "^  " $(DRC_DIR)/windows.txt; cat $(DRC_DIR)/contents.txt
 
 .PHONY: neighbour-occupancy drc-windows
 
