@@ -3,35 +3,29 @@ Luoyang-BCHD integration notes
 
 The controller places four copies of ``bchd``, one for each NAND channel, as hard blocks. These notes give what
 the top needs from each copy: outline, pins, supplies, clocks, resets, budgets, scan, spare cells and power, and
-the items still open. They describe release 2.1, which is release 2.0 (built anew from the RTL with release
-1.2's refresh change and with spare cells) with the ``CORRECTED_MAX`` register added as a metal-only ECO. The views come from ``make handoff`` (see the README), and the figures from the sign-off of
-run 40 in the run table, unless a line names another run. Ports, streams and registers are in the Luoyang-BCHD
-interface, and the budgets and their derivation in the Luoyang-BCHD specification.
+the items still open. They describe release 3.0, a new base layout on release 2.1's outline and pins, in which
+``CORRECTED_MAX`` is part of the RTL and each SRAM is clocked only when it is accessed. The views come from
+``make handoff`` (see the README), and the figures from the sign-off of run 47 in the run table, unless a line
+names another run. Ports, streams and registers are in the Luoyang-BCHD interface, and the budgets and their
+derivation in the Luoyang-BCHD specification.
 
-Release 2.1
+Release 3.0
 -----------
 
-Release 2.1 adds ``CORRECTED_MAX`` at 0x38, the largest ``corrected`` field since the last register reset or
-``COUNTER_CLEAR``, which firmware reads to set ``REFRESH_THRESHOLD`` for each die. The interface document gives
-the register. The change is wired from 72 of the spare cells on release 2.0's routed layout: every cell, its
-place, the fill and the clock trees are release 2.0's, and the sign-off's frozen check compares them, and every
-wire and via on V4 and above, with release 2.0's final layout and finds no change. Only M1 to M4 and V1 to V3
-change, seven masks. The ports, pins and outline are release 2.0's (and so release 1.2's), and the LEF abstract
-that the view flow writes from the ECO's layout is identical, byte for byte, to the one it writes from release
-2.0's (``eco/abstract.txt`` in the hand-off). The timing models, the parasitics and the GDS change inside and
-must be taken again. ``eco/changed_layers.txt`` in the hand-off lists the changed and held layers, and
-``spares.csv`` marks each spare that the ECO used with its gate.
+Nothing changes at the pins. Release 3.0 keeps the ports, outline, pins and pin shapes of release 2.1 (and so of
+releases 2.0 and 1.2): the sign-off's frozen check compares them with release 2.1's final layout and finds no
+change, and the LEF abstract that the view flow writes is identical, byte for byte, to the one it writes from
+release 2.1's layout (``eco/abstract.txt`` in the hand-off). The register map and behaviour are release 2.1's,
+``CORRECTED_MAX`` at 0x38 included, and the test protocol is unchanged. Inside, placement, clock trees and
+routing are new, so the timing models, the clock arrivals below, the parasitics and the GDS must be taken again,
+and the figures below replace release 2.1's.
 
-Release 2.0
------------
-
-Release 2.0 keeps the ports, outline, pins and pin shapes of release 1.2, so the top takes its abstract as it
-took release 1.2's: sign-off's frozen check compares the ports, pins, pin order and outline with release 1.2's
-routed layout and finds no change, and the LEF abstract that the view flow writes is identical, byte for byte,
-to the one that the same flow writes from release 1.2's layout at its commit. The register map and behaviour are release 1.2's (``REFRESH_THRESHOLD`` at
-0x34 and bit 3 ``REFRESH`` of ``IRQ_STATUS`` and ``IRQ_ENABLE``). Inside, the placement, clock trees and routing
-are new, so the timing models, the clock arrivals below and the GDS must be taken again, and the figures below
-replace release 1.2's.
+Each SRAM wrapper now gates its macro's clock with the macro's access enable, so the block's power follows the
+slot traffic: on the sustained workload it takes 33.4 mW against release 2.1's 52.4 mW. The gates stand on the
+row above each macro's clock pin, at the mouths of the slot bank's channels, and are leaves of the register
+tree like the memory clock buffers they replace. ``test_mode`` still reaches only the SRAMs' enables, not the
+gates, so the interface's rules for it stand. In shift, ``scan_en`` opens every gate, and the SRAMs are clocked
+with their enables low and keep their contents, as before.
 
 Outline and placement
 ---------------------
@@ -81,10 +75,11 @@ x = 2.58 + 6k um, for k = 0 to 27. The top's M9 straps over each copy must lie o
 pitch for each rail, and join the block by overlap on M9. Under MY the centres move to x = 171.072 - x.
 
 The specification allows 2% static IR drop on each rail, and the drops of the block and the controller's grid
-add. With ideal supplies at its M9 pins the block drops 1.32% (9.2 mV) on ``VDD`` and 0.86% (6.0 mV) on
-``VSS``, both worst at the 64x28 erasure-list macro in the south-west corner. The controller's grid, up to
-the block's pins, may therefore drop at most 0.68% (4.8 mV) on ``VDD`` and 1.14% (8.0 mV) on ``VSS``. These
-figures take each 256x34 at 1.5 mW and the 64x28 at 0.5 mW, as the specification states.
+add. With ideal supplies at its M9 pins the block drops 0.38% (2.7 mV) on ``VDD`` and 0.43% (3.0 mV) on
+``VSS``, both worst at a clock buffer near the middle of the die (100.2, 70.0 um). The controller's grid, up to
+the block's pins, may therefore drop at most 1.62% (11.3 mV) on ``VDD`` and 1.57% (11.0 mV) on ``VSS``. These
+figures take each 256x34 at 1.5 mW and the 64x28 at 0.5 mW, as the specification states, on top of their
+Liberty power.
 
 Clocks
 ------
@@ -105,16 +100,16 @@ block's port registers. For balancing, the sign-off gives these mean arrivals fr
      - ``clk``
      - ``s_axil_aclk``
    * - SS
-     - 187.4
-     - 199.5
+     - 175.8
+     - 168.4
    * - TT
-     - 137.6
-     - 146.1
+     - 131.6
+     - 123.6
    * - FF
-     - 110.2
-     - 115.2
+     - 107.7
+     - 97.9
 
-The skew among the port registers of one clock is at most 6.0 ps at SS (the sign-off's port skew).
+The skew among the port registers of one clock is at most 14.8 ps at SS (the sign-off's port skew).
 
 Resets
 ------
@@ -133,17 +128,17 @@ mode. The top's logic and wires outside a copy must fit inside these, with each 
 drive it and each output loaded with at most 10 fF. The timing models give the block's own side of each port
 at SS, TT and FF. Read ``bchd_SS.lib``, ``bchd_TT.lib`` or ``bchd_FF.lib`` for the latest arrivals and the
 matching ``_min.lib`` for the earliest, since a model holds only one clock-to-output for each arc. The models
-carry the block's derates already. At SS and FF, ``make check-views`` on release 2.1's views (the layout of
-runs 40 and 42) found every port's setup and hold slack at the top within 3.10 ps of the block's own timing of
-the same port, over 3,168 checks a corner, and the views' SPEF equals the sign-off's on all 70,821 nets.
+carry the block's derates already. At SS and FF, ``make check-views`` on release 3.0's views (run 48) found
+every port's setup and hold slack at the top within 2.12 ps of the block's own timing of the same port, over
+3,168 checks a corner, and the views' SPEF equals the sign-off's on all 72,685 nets. Each timing view is
+written in a session of its own corner.
 
 Scan
 ----
 
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, each on one clock. Chains 0 to 5 hold 1,146
-flops and chain 6 holds 1,143, all on ``clk``. Chain 7 holds the 268 ``s_axil_aclk`` flops and, from release
-2.1, the six spare flops of ``CORRECTED_MAX`` spliced between them (274 in all). The 133 other spare flops stand
-outside the chains. For shift,
+flops and chain 6 holds 1,143, all on ``clk``. Chain 7 holds the 274 ``s_axil_aclk`` flops, those of
+``CORRECTED_MAX`` among them. The 137 spare flops stand outside the chains. For shift,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` keeps the SRAMs disabled, so
 their contents survive a scan test. Every scan flop has only an inverted output, so the data inverts at each
 flop along a chain. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
@@ -151,10 +146,11 @@ flop along a chain. ``scan_en`` and ``test_mode`` must be 0 in functional operat
 Spare cells
 -----------
 
-Each copy carries 139 spare clusters for metal-only ECOs of the controller's base, 2,224 cells and 200.6 um2 in
-all, named ``spare_<cluster>_<kind>``. Release 2.1 used 72 of them, in 14 clusters around the register block,
-and the free ones still meet every distance and capacity bar of the specification. The hand-off's cell lists
-hold ``spares.csv`` with each spare's name, kind, cell, clock, place and use (its gate, or free). A cluster holds two ``TIELOx1`` cells, one ``TIEHIx1``, two ``INVx1`` and one
+Each copy carries 137 spare clusters for metal-only ECOs of the controller's base, 2,192 cells and 198.3 um2 in
+all, named ``spare_<cluster>_<kind>``, all free. The plan, grid and bars are release 2.0's; the new placement
+left two fewer tiles dense with register-block cells, so the plan drew 137 clusters where release 2.0 drew 139,
+and every distance and capacity bar of the specification is met. The hand-off's cell lists hold ``spares.csv``
+with each spare's name, kind, cell, clock, place and use. A cluster holds two ``TIELOx1`` cells, one ``TIEHIx1``, two ``INVx1`` and one
 ``INVx2``, ``NAND2xp5``, ``NOR2xp33``, ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``,
 ``AO22x1`` (a mux with an inverter on the select), ``BUFx4`` and ``SDFHx1``, all of the R flavour. Every input is
 tied low through the cluster's tie cells and every output is open. The spare flops are leaves of the clock
@@ -166,11 +162,13 @@ their leakage and clock load are in the power and IR figures below.
 Power
 -----
 
-On the testbench's sustained workload at TT, the block takes 52.4 mW. The standard cells take 18.1 mW of it, of
-which 7.8 mW are flops and 2.6 mW the clock trees. The SRAMs take 34.3 mW: 21.8 mW from their Liberty views and
-12.5 mW that the specification adds for them. The SRAM views are typical only, so the SRAM power, the IR drop
-that follows from it and every timing path through an SRAM are estimates. The sign-off times those paths with a
-10% derate at every corner.
+On the testbench's sustained workload at TT, the block takes 33.4 mW (52.4 mW at release 2.1). The standard
+cells take 18.3 mW of it, of which 7.8 mW are flops and 2.6 mW the clock trees and gates. The SRAMs take
+15.2 mW: 2.7 mW from their Liberty views, now that each is clocked only when accessed (8% of the cycles for a
+slot SRAM and 0.9% for the erasure list on this workload), and 12.5 mW that the specification adds for them.
+The block's power therefore falls with its traffic, and an idle block pays for no SRAM clock edge. The SRAM
+views are typical only, so the SRAM power, the IR drop that follows from it and every timing path through an
+SRAM are estimates. The sign-off times those paths with a 10% derate at every corner.
 
 Open items
 ----------
@@ -184,18 +182,18 @@ Open items
    * - Layer RC correlation
      - The block's timing is signed off on OpenRCX extraction, and the views' SPEF equals the sign-off's net
        by net, so the views are not affected. The technology set-up's estimates reach 87.7% of the long nets
-       within 10% of OpenRCX against 90%. Blocks that take the set-up should expect that, and leave margin at
+       within 10% of OpenRCX against 90% (86.8% on release 3.0's layout). Blocks that take the set-up should expect that, and leave margin at
        global route. The set-up's usage correction was fitted on this block's layouts, so a block of other
        congestion should check it with ``make rc-correlation`` before relying on it. The block is not signed
        off while this item is open.
    * - Hold at FF
-     - The block meets hold by 12.4 ps at FF, from a landing register into slot SRAM 0, whose view is typical
-       only. Flat timing at a top has read a few ps worse hold inside blocks than the blocks alone, so the top
+     - The block meets hold by 12.0 ps at FF, on a scan path, and by 14.9 ps into slot SRAM 0, whose view is
+       typical only. Flat timing at a top has read a few ps worse hold inside blocks than the blocks alone, so the top
        should time hold flat, or at least keep its pin skew within the 20 ps that the block was signed off with.
    * - SRAM views
      - Typical-only views: SRAM timing and power are estimates, as above.
    * - DRC
-     - The sign-off's DRC judges sampled windows of the die. Forty-nine draws on release 2.0's layout judged
+     - The sign-off's DRC judges sampled windows of the die. Thirty-six draws on release 3.0's layout judged
        204 of the 216 windows, every one that holds cells, with no judged marker. The other twelve hold only
        signal wires over the slot SRAMs on the south edge and have not been judged, so the top's full-chip DRC
        is the first to see them.

@@ -1235,6 +1235,12 @@ Luoyang-BCHD interface by someone other than the RTL's author. Its runs:
        codewords, ignored writes and bits 31:6. It runs with the refresh test in one bench run, since the
        sign-off allows twelve
 
+Two more benches were written the same way for release 3.0. ``tests/bchd_reset_edges_tb.sv``, an extra bench of
+the sign-off's configuration that counts in its coverage and mutant checks, releases the register reset at
+nine register-clock offsets around a codeword's event in both clock phases and checks the exact boundary, and
+reads ``CORRECTED_MAX`` at the release edge of a core reset and in the first register cycle after it. The unit
+bench ``tests/unit/bchd_sram_gate_tb.sv`` checks the gated SRAM wrappers (section Release 3.0: power recovery).
+
 Sign-off runs the testbench on the RTL and the netlists, with coverage and mutants, the equivalence check,
 clock-domain crossings, setup and hold in both modes at SS and FF with extracted parasitics and 5% OCV, port
 budgets and skew at the port registers, slew, capacitance and fanout, placement, routing, antennas, the power

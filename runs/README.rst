@@ -440,3 +440,63 @@ physical tracks (record of runs 11 to 15).
      - not run
      - 8,726
      - run12
+   * - 43
+     - SRAM clock gates, commit f12d8d4
+     - whole sign-off: all but the power record pass, 33.39 mW
+     - +28.7
+     - 0
+     - +14.5
+     - 0 short
+     - 0
+     - 8,843
+     - run13
+   * - 44
+     - same, gates above their pins
+     - whole sign-off: all but the power record pass, 33.37 mW recorded
+     - +37.9
+     - 0
+     - +13.1
+     - 0 short
+     - 0
+     - 8,845
+     - run13
+   * - 45
+     - same, commit cbc8254
+     - clean make signoff: SIGNOFF PASS, stopped at the damaged spare check, stage margins fail
+     - +37.9
+     - 0
+     - +13.1
+     - 0 short
+     - 0
+     - 8,845
+     - run13
+   * - 46
+     - same, setup repair of failing paths only after the tree
+     - whole sign-off: SIGNOFF PASS, 33.45 mW, stage margins pass
+     - +51.8
+     - 0
+     - +12.0
+     - 0 short
+     - 0
+     - 8,872
+     - run13
+   * - 47
+     - same, commit 407f1e1
+     - clean make signoff: SIGNOFF PASS, release 3.0's figures
+     - +51.8
+     - 0
+     - +12.0
+     - 0 short
+     - 0
+     - 8,872
+     - run13
+   * - 48
+     - same
+     - hand-off views and release check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8,872
+     - run13

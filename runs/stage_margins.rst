@@ -149,6 +149,37 @@ Placement now reads 4.8 ps low at the median, because setup repair after placeme
 
 Where the cell area grows is in the repair-area record.
 
+Release 3.0
+-----------
+
+The first clean build of release 3.0 (run 45) failed the placement stage's median limit, and run 47 passes all
+three stages:
+
+.. list-table:: Median excess, ps, release 3.0
+   :header-rows: 1
+
+   * - Stage
+     - Run 45
+     - Run 47
+   * - Placement
+     - +51.6 (FAIL)
+     - +9.0
+   * - Clock tree
+     - -10.8
+     - -12.8
+   * - Global route
+     - -4.9
+     - -5.8
+   * - Worst sign-off slack
+     - +37.9
+     - +51.8
+
+The gated RTL synthesized with more low-Vt cells, and placement's worst slack rose from -47.0 ps to +41.3 ps.
+The setup repair after the tree then sized 13,018 cells together for slack and area, most of them on paths that
+met, and spent their slack down towards the tree's margin, which placement cannot foresee. The tree stage's
+setup repair now changes only the cells of failing paths, and resized 6 cells on run 47. The record of runs 43 to
+48 gives the details.
+
 Checks of the script
 --------------------
 
