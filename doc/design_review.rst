@@ -530,3 +530,236 @@ The testbench work of release 3.0 found two more cases, from the interface and a
      - The interface gives the exact rule: the event counts when the register edge that takes it in sees the
        reset released.
      - ``bchd_reset_edges_tb``
+
+Release 4.0: the ten-lane derivative
+------------------------------------
+
+The derivative's section of the specification (Release 4.0: the ten-lane derivative bchd_lanes10), with its
+power plan, was read before any layout or RTL edit of the derivative by one reader who had no part in it and had
+the requirements, the plan, the specification, the interface, the derivative's locked limits, the run record of
+release 3.0, the RTL and the floorplan scripts with the derivative's settings and pin list. The reader timed the
+first synthesis netlists of both levels at SS with ideal clocks and no wires, and made no layout run. Findings
+V1 to V7 are that review's. The plan now carries every fix, V1's as a step that the first placement decides.
+That placement (run 49) put no syndrome read endpoint among the 1,000 worst, and its worst paths, in the Chien
+search, closed in the flow, so V1's RTL change was not made. The power measured on the first routed layout
+(35.79 mW) needed none of the items of V2 and V3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - major
+     - The released worst path is ``u_slot_buffer.synd_select`` through the 8:1 slot read mux and the bit
+       buffer's shifter into ``u_syndrome.buffer`` (+51.8 ps at SS in run 47, with 1,039 ps of data path). At
+       LANES = 10 the shift takes 12 values (0 to 9, plus P = 2 for word 0), so ``pending_shift`` grows from 3
+       to 4 bits and the buffer from 41 to 45 bits. We timed both first synthesis netlists at SS with ideal
+       clocks and no wires. From a slot macro's ``rd_out`` to the buffer the path passes 7 cells in 265.3 ps in
+       ``bchd`` and 9 cells in 349.8 ps in the derivative (+84.5 ps). From ``synd_select`` the worst slack of
+       the buffer endpoints falls from 606.1 to 503.8 ps. Unchanged units moved by up to 100 ps between the two
+       syntheses, but the two added cells come from the shifter and are structural. If the wire and clock part
+       of run 47's path stays the same, the derivative lands near 51.8 - 84.5 = -33 ps at SS. The section gives
+       only the synthesis estimate (+12 ps), which did not show this path at ``bchd`` either, because that
+       estimate named the ``s_axil_aresetn`` path.
+     - Add a timing subsection that carries this path. Register the 34-bit syndrome read data after the
+       slot mux in a generate for LANES + P > 8. The reader then fetches one cycle earlier, with its fetch
+       threshold and the buffer one group larger. ``bchd`` elaborates to the same netlist. Take it in before the
+       first placement, not after a failure at sign-off.
+     - First placement's timing at SS (``u_syndrome.buffer`` endpoints in the stage-margin record). Locked bench
+       at LANES = 10 with every interval 853. Equivalence of ``bchd``'s final netlist with the changed RTL.
+   * - V2
+     - medium
+     - The power scaling recomputes to 35.22 mW low and 37.49 mW high from run 47's units, as the section
+       says. P2 is worth about 1.2 mW at ten lanes (locator 0.62, landing 0.44, registers under 0.1, syndrome
+       0.05), so it covers a measured figure up to 37.2 mW. At the section's own high figure,
+       37.49 - 1.2 = 36.29 mW, which is 0.29 mW over the goal. P5 is named next but "not counted on", so a
+       measured figure between 37.2 and 37.5 mW (13% of the stated range) has no item that reaches 36.0 mW.
+       Release 3.0 already came out 0.25 mW above its own estimate, mostly in repair buffers. The sentence
+       "These items close the gap" is therefore not shown.
+     - Give the decision rule a third branch that is priced before it is needed. On the derivative's first
+       routed layout, run the repair-area breakdown and price P5 from it (repair buffers are 3.46 to 4.32 mW in
+       the table). Above 37.2 mW, P2 and that flow change are built and measured together. If the result still
+       misses, it goes to ``signoff/pending`` with its figure. Remove "close the gap" or qualify it.
+     - Sign-off's power check and the power breakdown on the derivative's first routed layout, and the
+       repair-area breakdown of the same layout
+   * - V3
+     - medium
+     - The section says twice that ``bchd`` stays as released, yet its rule builds P2 "for both levels" in
+       shared RTL files. Take a measured 36.5 mW. P2 then puts clock gates on about 2,000 flops of landing, the
+       locator and the registers in ``bchd`` as well, so ``bchd``'s final netlist, layout, timing views and
+       sign-off all change. Its DRC seed list (1 to 32, 47, 63, 64) judges every window with cells on release
+       3.0's layout only. ``bchd`` needs none of this, since it has 2.55 mW of margin at 33.45 mW. Release 3.0
+       also gave the register skew of gated branches as its reason against P2, and P2's syndrome-bank part
+       (0.05 mW) gates the endpoint of the worst path (V1).
+     - Generate P2's gates only for LANES > 8, the parameter that already sets the derivative, so that
+       ``bchd``'s netlist stays release 3.0's and is proved equal. Leave the syndrome bank out of P2. Say this
+       in the section in place of "would rebuild ``bchd`` too".
+     - Equivalence of ``bchd``'s final netlist with the changed RTL, locked bench at both levels, and the P2
+       unit bench and hand-made mutants at LANES = 10
+   * - V4
+     - medium
+     - The section checks IR drop only against the block's own 2%. The integration notes, however, give the
+       controller's grid what the block leaves, which is 1.62% on ``VDD`` and 1.57% on ``VSS`` after
+       ``bchd``'s 0.38% and 0.43%. Static drop scales with current density. Over the logic area the
+       derivative's cell power (19.67 to 21.94 mW without the macros, against 18.29 mW) on 16,570 um2 (against
+       15,930 um2) gives 3.4% to 15.4% more current density. That puts the block's drop at 0.445% to 0.496% on
+       ``VSS`` and 0.393% to 0.438% on ``VDD``. A controller grid built for the faster part to ``bchd``'s
+       published shares reaches 2.015% to 2.066% on ``VSS`` even at the low power figure.
+     - State the split for the faster part in the section. For example, the block is held to at most 0.5% a
+       rail by the project's own check on the sign-off's IR figure, and the controller gets 1.5%. The
+       derivative's integration notes give 2% less the measured drop.
+     - Sign-off's IR check on the derivative's first routed layout, and the integration notes of the
+       derivative
+   * - V5
+     - minor
+     - The section keeps the M9 pitch and offset but gives no supply pin positions, and the controller must lay
+       its M9 straps on them. In R0 they stay at ``VSS`` 2.58 + 6k and ``VDD`` 5.58 + 6k um. The wider core
+       should hold 29 ``VSS`` straps against 28. Under MY, however, the phase follows the die width (173.88
+       against 171.072 um). Counted from the copy's origin, the derivative's ``VSS`` pins lie at 3.30 + 6k um
+       and ``bchd``'s ``VDD`` pins at 3.492 + 6k um. A top grid that places a mirrored copy by ``bchd``'s rule
+       therefore lays ``VDD`` over 1.0 um of each 1.2 um ``VSS`` pin.
+     - List the derivative's M9 pin centres in R0 and MY (MY: ``VSS`` at 3.30 + 6k, ``VDD`` at 0.30 + 6k from
+       the origin) in the section and in the derivative's integration notes.
+     - The view check of four copies on the derivative's views, extended to the M9 supply pins
+   * - V6
+     - low
+     - The padded-lane case "one error at a random position" expects "that bit flipped". 336 of the 8,528
+       positions are parity bits, which are never sent, and ``corrected`` is 0 for an uncorrectable codeword.
+       In 3.9% of draws the bench therefore cannot see the flip it claims to check.
+     - Draw the random error among data bits 1 to 8,191 (bit 0 is the third case), and check a parity-position
+       draw by its status alone.
+     - Padded-lane extra bench at LANES = 10
+   * - V7
+     - low
+     - "The other five slots" holds at ``bchd`` (3,103 / 1,066 = 2.91 codewords held) but not here. With a slot
+       held 2,685 = 3 x 853 + 126 cycles, four slots are in use for 126 of every 853 cycles, and only four are
+       free. Four free slots still take a page of four codewords.
+     - Say "at least four of the other slots", with the 126 cycles.
+     - Backpressure run of the locked bench at LANES = 10 (slot count in ``STATUS``)
+
+The reader also worked these and found them sound:
+
+* Outline. A = 10,987.0 / 0.56 = 19,619.6 um2 and h = 114.37 um, which rounds to 424 rows (114.48 um). The
+  width 1.5 x 114.48 = 171.72 um is exactly 3,180 sites, the utilization 55.89%, and the die
+  173.88 x 116.64 um = 20,281.4 um2. The first synthesis table adds up (59,638 cells, 8,331 flops,
+  7,898.7 um2), and the scan twin adds 0.0729 um2 a flop in every unit. Core area grows 3.4% and cell area
+  4.7%. The cells setting is 53,500 x 2 = 107,000, and 59,638 is 55.7% of it. ``CONFIG`` reads 0x0002E90A
+  (D = 0x2E9).
+* Columns. The script's formulas give the west edge at 81.378 um and the east at 143.748 um. Region densities
+  are 62.0% west (4,508.5 on 7,271.8 um2) and 62.0% east (2,062.7 on 29.06 x 114.48 um), with the middle region
+  at 24% (996.3 on 62.4 x 66.48 um). Counting macros and the unassigned units (331 um2) by x-range, the columns
+  stand at 63.8%, 42.9% and 62.0% against ``bchd``'s 64.3%, 41.7% and 62.0%. The average is 55.9%, and no
+  column moves more than 1.2 points from the released layout.
+* Pins. ``flow/pins_lanes10.tcl`` has 77 west, 59 east and 103 north pins, the same names and the same order
+  on each edge as ``flow/pins.tcl``. Every centre is on its M4 or M5 track (offset 0.012, pitch 0.048 um),
+  and the closest pair is 0.096 um apart (two tracks) at both levels. ``clk`` is at 86.940 um (the middle),
+  and ``s_axil_aclk`` is at 94.908 um, 7.968 um (166 tracks) away, with no pin between. Scaling it would have
+  given 8.112 um.
+* M9 over the bank. Any 8.93 um span keeps a whole strap of each supply 0.5 um clear of both edges, because
+  8.93 - 1.0 = 7.93 um > 6.0 + 1.2 um. At the derivative's bank (43.20 to 130.64 um) the worst macro has
+  0.95 um of clearance.
+* Schedule. A slot sees 743 accesses in 8 x 853 = 6,824 cycles (10.9%). Landing owns a slot, then the syndrome
+  bank, then the correction stage, so no slot has two users. The erasure list keeps its locator-first rule,
+  and landing (267) and output (256) fit in 853. The slot hold of 267 + 853 + 745 + 820 = 2,685 cycles is
+  right, because word 240 completes at virtual bit 8,195, in group 819.
+* Key equation. 744 cycles are below 853, and the unit is free 109 cycles before the next load. D = 745, and
+  the hand-off at c + 1,597 meets search n's last group (c + 745 + 852). The idle latency of
+  2 x 853 + 745 = 2,451 cycles plus about 13 (as at ``bchd``) is 2.9 us.
+* Padded lanes. ``PADDED_LANES`` = 0b11 masks lanes 0 and 1 of group 0, at positions 8,529 and 8,528. For
+  c + (x^8529 mod g), Psi = 1 + alpha^8529 x with its root masked, which gives 0 roots against degree 1 and
+  cause 3 (``CAUSE_ROOTS``). The third case counts lane 2 (stream bit 0, offset 2 from ``stream_base`` = -2)
+  and flips it, so a mask shifted by one lane fails one of the first three cases.
+* Power arithmetic. Every row of the table recomputes from run 47 (low 35.22 mW, high 37.49 mW). The P2 figure
+  at ten lanes is about 1.2 mW.
+* Chien search at ten lanes. Each lane still sums 33 terms, so the width does not lengthen the cone. In the
+  synthesized netlists at SS the worst ``sum_value`` slack moved from 363.7 to 372.8 ps and the root count
+  from 334.8 to 374.3 ps. Run 47 had +62.4 ps on ``sum_value``.
+* Port budgets and scan. The budgets do not depend on the codeword rate. There are 8,057 ``clk`` flops over
+  seven chains (about 1,151 each) and 274 on chain 7, which still shift at 100 MHz.
+
+The derivative's plan had been checked once before, with its draft limits, against the requirements, the plan
+and the released design's documents, and the plan and limits were corrected then. Those findings, and one risk
+that no case has shown yet, are kept here with what covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - With LANES only a parameter defaulting to 8, the derivative's bench would run at eight lanes and measure
+       1,066 cycles. Setting the default to 10 instead changes ``bchd``'s ``CONFIG`` value (0x0002E908 to
+       0x0002E90A) and its throughput figure.
+     - The top's default LANES comes from the define ``BCHD_LANES``, which the derivative's design description
+       and synthesis settings set to 10. Without it LANES stays 8.
+     - The locked bench at both levels (1,066 and 853 cycles), and the equivalence of ``bchd``'s netlist with the
+       changed RTL
+   * - D2
+     - medium
+     - The locked vectors put a root only on padded position 8,528. An RTL with lane 0 (position 8,529) unmasked
+       passes all 12 locked runs, yet c + (x^8529 mod g) would be reported corrected.
+     - Cases of the derivative's own (specification, section Padded lanes), in the reference model's tests and an
+       extra bench at LANES = 10, and two hand-made mutants that unmask lane 0 or lane 1.
+     - ``bchd_padded_lanes_tb`` in the derivative's coverage and mutant checks, ``make padded-mutants``, the
+       model's tests
+   * - D3
+     - medium
+     - The sign-off allows 1.5 times the ``cells`` setting, so a file that called the setting the bar misstated
+       it.
+     - The locked comments say that the setting is twice the planned size (53,500 for the derivative, from the
+       requirements' unit estimates at ten lanes).
+     - ``signoff validate`` on both limits files
+   * - D4
+     - low
+     - ``bchd``'s ``[frozen]`` table carried over would hold the derivative to ``bchd``'s outline, which its larger
+       outline cannot meet.
+     - The derivative's table keeps only ports and pin order against release 3.0's final DEF.
+     - The derivative's sign-off (frozen check)
+   * - D5
+     - risk
+     - The syndrome shifter gains a mux level on ``bchd``'s worst path (+51.8 ps), which one AO22 at SS (46 to
+       50 ps) about uses up. No failing case was shown.
+     - Time the first synthesis at placement at SS and fix the path in the RTL before the freeze (V1).
+     - The derivative's first placement
+
+The review of release 3.0 found three more points, which release 4.0 takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E18
+     - medium
+     - No ``make signoff`` ran release 3.0's fixed DRC seed list from start to end. The release's make stopped in
+       its DRC loop, and its last steps ran by hand.
+     - Release 4.0's ``make signoff`` runs both levels from a clean clone with no step run by hand.
+     - The release run of release 4.0 in the run table
+   * - E19
+     - medium
+     - The scan shift simulation did not check that the SRAMs keep their contents while the chains shift, so a
+       macro enable that test mode no longer holds low would pass.
+     - The scan shift bench loads every word of the nine memory models, shifts every chain, and compares every
+       word, counting macro clock edges with ``ce_in`` not low.
+     - ``make scan-shift`` at both levels, and ``make scan-shift-damaged``, which must fail on a netlist whose
+       slot 0 macro no longer sees ``test_mode``
+   * - E20
+     - low
+     - The README had grown past the short one that the requirements ask for.
+     - The README keeps the design, one picture, the targets of both levels, the releases, what is open, the
+       test command and the tools. The make targets and CI times move to the build notes.
+     - The README of release 4.0

@@ -1294,8 +1294,335 @@ with the head's bench and vectors, file by file. The ECO's patches, gate list, a
 and make rules leave the head and stay at release 2.1's commit; its twenty hand-made mutants run on the base RTL
 (``make corrected-max-mutants``) beside the refresh mutants.
 
-Release 3.0 freezes the RTL again at commit ``f12d8d4``, which gates each SRAM's clock by its access enable
+Release 3.0 froze the RTL again at commit ``f12d8d4``, which gates each SRAM's clock by its access enable
 (section Release 3.0: power recovery), after run 44 in the run table: the locked bench passes on the RTL and the
 netlists with 1,066 cycles a codeword, coverage is 100% of lines and branches, the drawn mutants meet their
 bars, and the final netlist is equivalent to the RTL. The unit bench of the gated wrappers, the reset-edge
 bench and the hand-made mutants of the gate came after it and changed no RTL.
+
+Release 4.0 freezes the RTL for both levels at commit ``25069ad``, which takes the top's default LANES from the
+define ``BCHD_LANES`` (design review row D1). It is the only RTL change of the release: the derivative's first
+placement needed no timing fix in the RTL, and its first routed layout met the power goal without the register
+clock gates (section Release 4.0: the ten-lane derivative bchd_lanes10). ``bchd``'s synthesized netlist is
+byte for byte release 3.0's, and its final netlist is proved equal to the changed RTL. At ten lanes the locked
+bench passes on the RTL and the netlists with 853 cycles a codeword, coverage is 100% of lines and branches, and
+the drawn mutants meet their bars (run 49). The derivative's outline joins its sign-off configuration at this
+freeze as a goal of at most 20,281.4 um2 on ``die_area_um2``.
+
+Release 4.0: the ten-lane derivative bchd_lanes10
+-------------------------------------------------
+
+The controller's faster part takes a channel of 1,000 MT/s, and for it we build the same block at LANES = 10 as a
+second level, ``bchd_lanes10``. It decodes a codeword in G = ceil(8,528 / 10) = 853 cycles of the same 850 MHz
+clock. That is 10 codeword bits a cycle, about 1.06 GB/s (1.02 GB/s of data), so the derivative stands 6% above
+its channel as ``bchd`` stands 6% above 800 MT/s.
+
+The sizing parameter alone sets the derivative. The top's default LANES comes from the define ``BCHD_LANES``,
+which the derivative's design description (``design_lanes10.json``, beside ``design.json``) and its synthesis
+settings set to 10. Without the define LANES stays 8, so ``bchd``'s netlist stays equal to the RTL and its
+``CONFIG`` still reads 0x0002E908, while the derivative reads 0x0002E90A (LANES = 10 in bits 7:0 and D = 745 in
+bits 18:8). We need the define because the testbench may not override a parameter. The RTL files, ports, clocks,
+modes, port budgets, macros, reset behaviour and testbench are those of ``bchd``, and the bench reads LANES from
+``CONFIG``. The derivative's limits use the level ``bchd_lanes10`` with ``bchd``'s clock, mode and port names, and
+``FIGURE codeword_cycles`` must not exceed 853. ``bchd`` stays as released.
+
+Size
+~~~~
+
+The first synthesis of the derivative ran the same synthesis script and settings as ``bchd``, at SS. Cell area
+counts every flop as its scan twin, and the macros add 3,088.3 um2 at both levels.
+
+.. table:: First synthesis by unit
+
+   ======================  ==========  ==========  ==========  ==========  ==========  ==========
+   Unit                    ``bchd``                            ``bchd_lanes10``
+   ----------------------  ----------------------------------  ----------------------------------
+   \                       Cells       Flops       um2         Cells       Flops       um2
+   ======================  ==========  ==========  ==========  ==========  ==========  ==========
+   ``u_ingest``                 3,150         866       505.6       3,170         866       506.4
+   ``u_slot_buffer``              402          79        59.5         393          79        59.7
+   ``u_erasure_list``              28           0         2.2          27           0         2.1
+   ``u_syndrome``               5,690         768       781.3       6,118         772       820.5
+   ``u_erasure_locator``        8,632         867     1,070.8       8,609         867     1,070.3
+   ``u_key_equation``          20,187       4,217     2,924.3      20,300       4,217     2,931.8
+   ``u_chien``                 14,545         928     1,764.7      17,152         962     2,062.7
+   ``u_correct``                1,564         292       217.2       1,601         292       221.0
+   ``u_regs``                   1,258         276       175.2       1,271         276       175.8
+   Top level                      971           0        46.2         997           0        48.4
+   Total                       56,427       8,293     7,547.0      59,638       8,331     7,898.7
+   ======================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The Chien search grew by 2,607 cells (18%) and the syndrome bank by 428 (7.5%), against the estimates of about
+3,100 and 500 in section Units. No other unit moved by more than 113 cells. The derivative has 3,211 cells (5.7%)
+and 38 flops more than ``bchd``, 34 of the flops in the Chien search. The synthesis estimate met the 1,176 ps
+clock with 12 ps to spare (``bchd`` 10 ps), on a latest path from ``u_chien/coefficient[21][6]`` to
+``u_chien/sum_value[5][13]``.
+
+The locked limits set ``cells`` to 107,000, twice the planned 53,500, which is the 48,000 of section Units with
+the Chien search and syndrome bank scaled to ten lanes (17,000 x 1.25 and 5,000 x 1.25). Sign-off allows 1.5 times
+the setting, 160,500 cells, and the synthesized count of 59,638 is 56% of the setting.
+
+Outline
+~~~~~~~
+
+The outline comes from the same formula as ``bchd``'s in section Floorplan, which turns ``bchd``'s 7,547.0 um2 into
+its 417 rows by 3,128 sites:
+
+::
+
+   A = (7,898.7 + 3,088.3) / 0.56 = 19,619.6 um2
+   h = sqrt(19,619.6 / 1.5) = 114.37 um, rounded to 424 rows of 0.27 um = 114.48 um
+   w = 1.5 x 114.48 = 171.72 um = 3,180 sites of 0.054 um
+   core = 171.72 x 114.48 um = 19,658.5 um2, utilization 10,987.0 / 19,658.5 = 55.89%
+   die  = (171.72 + 2 x 1.08) x (114.48 + 2 x 1.08) = 173.88 x 116.64 um = 20,281.4 um2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Level
+     - Core
+     - Die
+   * - ``bchd``
+     - 168.912 x 112.59 um, 19,017.8 um2
+     - 171.072 x 114.75 um, 19,630.5 um2
+   * - ``bchd_lanes10``
+     - 171.72 x 114.48 um, 19,658.5 um2
+     - 173.88 x 116.64 um, 20,281.4 um2
+
+The derivative is 3.4% larger in core area although its cells grow by 4.7%, because the macros do not grow. At
+the derivative's RTL freeze this outline goes into its sign-off configuration as a goal of at most 20,281.4 um2
+on ``die_area_um2``.
+
+The floorplan keeps ``bchd``'s three columns and sizes them as for ``bchd``, from the units' cell area with scan
+at the region density of 0.62. The east column spans the full core height. The west region first fills the strip
+beside the slot bank (less the 64x28) and then reaches over the bank, above its 6 um mouths. With the areas of
+the first synthesis this reproduces the edges that ``bchd``'s floorplan printed (84.6 and 144.7 um) and gives the
+derivative's below, measured from the die's west edge.
+
+.. list-table:: Unit columns
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Column
+     - ``bchd``
+     - ``bchd_lanes10``
+   * - East (``u_chien``)
+     - 1,764.7 / 0.62 / 112.59 = 25.28 um wide, from 144.7 um
+     - 2,062.7 / 0.62 / 114.48 = 29.06 um wide, from 143.7 um
+   * - West (``u_ingest``, ``u_erasure_locator``, ``u_key_equation``)
+     - 7,259.2 um2 needed, 4,496.4 beside the bank, 2,762.8 over it on 64.59 um, to 84.6 um
+     - 7,271.8 um2 needed, 4,734.1 beside the bank, 2,537.7 over it on 66.48 um, to 81.4 um
+   * - Middle (``u_syndrome``, ``u_regs``)
+     - 84.6 to 144.7 um
+     - 81.4 to 143.7 um
+
+The east column is 15% wider for the Chien search's 17% more area, since the core is also 1.7% taller. The west
+column ends 3.2 um further west because the wider bank strip holds more of its area. The floorplan prints the
+edges of the netlist it reads, which may differ from these by a site or two.
+
+The slot bank is the same four mirrored pairs, 87.44 um wide, centred on the south core edge under the units that
+read it, from 43.20 to 130.64 um (41.80 to 129.24 um in ``bchd``). The 64x28 stays in the south-west corner, and the
+keep-outs and channel mouths are placed as for ``bchd``.
+
+Pins and power grid
+~~~~~~~~~~~~~~~~~~~
+
+The pins stand on the same sides in the same order as ``bchd``'s, which are those of release 3.0's final layout:
+77 on the west edge and 59 on the east on M4, and 103 on the north edge on M5. Each pin moves along its edge in
+proportion to the edge's new length (173.88 / 171.072 on the north edge, 116.64 / 114.75 on the west and east
+edges) and is snapped to the nearest track of its layer, at a pitch of 48 nm on both layers. Every edge grows,
+so pins on neighbouring tracks stay on different tracks and in the same order. ``clk`` moves from 85.548 to
+86.940 um, the middle of the new north edge. Scaled the same way, ``s_axil_aclk`` would stand 8.112 um from
+``clk``, beyond the 8 um of section Floorplan, so it keeps its offset of 7.968 um and stands at 94.908 um, on a
+track. No pin stands between the two.
+
+The derivative's ``[frozen]`` table starts from release 3.0's final DEF and keeps only ``ports`` and
+``pin_order``, because the controller routes to the faster part in the same order as to ``bchd``. It does not keep
+the pins or the outline, because the derivative's larger outline cannot match ``bchd``'s (Luoyang-BCHD design
+review, row D4).
+
+The macros are unchanged, so the power grid keeps ``bchd``'s M9 straps of 1.2 um, VDD and VSS alternating every
+3.0 um, with each supply at a 6.0 um pitch. Any 8.93 um span across a macro holds a whole strap of each supply,
+because 6.0 + 1.2 = 7.2 um < 8.93 um. That holds for any phase of the straps, so the bank's new position does
+not matter. Release 3.0 dropped 0.38% on VDD and 0.43% on VSS. The derivative's cell power is 3 to 15% higher on a
+logic area 4% larger, so its drop should come to about 0.39 to 0.44% on VDD and 0.45 to 0.50% on VSS. The
+block is held to at most 0.5% a rail of the specification's 2%, and the controller's grid is given the
+other 1.5%, not the 1.62 and 1.57% that the integration notes leave it beside ``bchd``.
+
+The M9 straps keep ``bchd``'s offset from the core's west edge, so in R0 the supply pins lie at the same
+distances from the origin (VSS at 2.58 + 6k um, VDD at 5.58 + 6k um, 29 VSS straps against 28). Mirrored
+(MY) the phase follows the die width, and the pins lie at 3.30 + 6k um (VSS) and 0.30 + 6k um (VDD) from the
+copy's origin, against 3.492 + 6k um for ``bchd``'s VDD. A top grid must therefore place its straps over a
+mirrored copy of the derivative by these figures, not by ``bchd``'s.
+
+Schedule at 853 cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+For every codeword it holds, a slot macro is written 251 times by landing and read 251 times by the syndrome bank
+and 241 times by the correction stage (words 0 to 240, since the parity words are never read). That is 743
+accesses. The eight slots are used in ring order, so each holds one codeword in eight, and in a sustained run
+each slot macro is accessed in 743 of 8 x 853 = 6,824 cycles, 10.9% (743 / 8,528 = 8.7% in ``bchd``). A slot
+still has one user at a time, and the erasure list is shared as before, with the locator's read first.
+Landing takes 267 cycles and the output 256 beats, both well inside 853.
+
+A slot is held for about 267 + 853 + 745 + 820 = 2,685 cycles, or 3.15 codewords, because the correction stage
+reads word 240 in group 819 (stream bit 8,193 is virtual bit 8,195). Since 2,685 = 3 x 853 + 126, four slots are
+in use for 126 cycles of every 853, and at least four of the others are free, which still lets a 4 KiB page of
+four codewords land while the previous page decodes.
+
+The key equation keeps its fixed schedule of 744 cycles, and D = 745 with the Chien search's start, 108 cycles
+inside the 853 of a codeword (321 inside 1,066 for ``bchd``). Only the constants of the Scale phase change, to
+alpha^(-8529 k). The hand-off again meets the search with no gap. If codeword n loads at cycle c, its search
+runs from c + 745 to c + 1,597. Codeword n + 1 loads at c + 853, its result reaches the hand-off register at
+c + 853 + 744 = c + 1,597, and its search starts at c + 1,598. On an otherwise idle block a codeword takes
+2 x 853 + 745 = 2,451 cycles plus a few of pipeline from its last input beat to its last output beat, about
+2.9 us.
+
+Timing at ten lanes
+~~~~~~~~~~~~~~~~~~~
+
+The worst path of ``bchd`` at sign-off runs from the slot buffer's syndrome select through the 8:1 slot read
+mux and the bit buffer's shifter into ``u_syndrome.buffer`` (+51.8 ps at SS in run 47). At ten lanes the shift
+takes twelve values (0 to 9, and P = 2 more for word 0), so its select grows from 3 to 4 bits and the buffer
+from 41 to 45 bits. Timed at SS with ideal clocks and no wires, the path from a slot macro's read data to the
+buffer grows from 7 cells in 265 ps to 9 cells in 350 ps, so the derivative would land near
+51.8 - 84.5 = -33 ps. The Chien search's sums keep 33 terms a lane at ten lanes, and their slack does not fall.
+
+The derivative's first synthesis is therefore timed at placement at SS, with scan flops, clock gates, OCV and
+uncertainty in, before any later stage. If the path misses there, the 34-bit read data is registered after
+the slot mux in a generate for LANES above 8, and the reader fetches one cycle earlier with a buffer one group
+larger. ``bchd`` then elaborates to the same netlist.
+
+The first placement (run 49 in the run table) did not bear the estimate out. No ``u_syndrome.buffer`` endpoint
+was among the 1,000 worst. The worst were three of the Chien search's lane sums, at -45.2 ps
+(``u_chien.sum_value[5][6]``, TNS -114 ps), on paths from one coefficient bit through the placement repair's
+buffer tree of its fan-out (about 70 loads in ten lanes, some 650 ps) into a lane's XOR tree (about 350 ps).
+The repair after the clock tree left -25.8 ps, and the repair at global route +34.7 ps. The routed layout ends
+at +47.8 ps at sign-off, against ``bchd``'s +51.8 ps, so no RTL change was made for timing.
+
+Padded lanes
+~~~~~~~~~~~~
+
+At LANES = 10 the padding is P = 853 x 10 - 8,528 = 2. Group 0 holds two zeros and then stream bits 0 to 7, and
+group 852 ends with stream bit 8,527. Virtual bit v is at position 8,529 - v, so lanes 0 and 1 of group 0 test
+positions 8,529 and 8,528. They are left out of the root count and the mask, as section LANES requires. The
+derivative is the first level in which these lanes are built, and the locked vectors put a root only on 8,528.
+An RTL that counted lane 0 would pass every locked run, so the derivative gets cases of its own, each
+received word being a good codeword plus the listed pattern, with no erasure flag set.
+
+.. list-table:: Cases for the padded lanes
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Pattern added to a codeword
+     - Errata locator
+     - Expected status
+   * - x^8529 mod g(x)
+     - 1 + alpha^8529 x, its root on lane 0 of group 0
+     - 0xD000: uncorrectable, cause 3, corrected 0, no bit flipped
+   * - x^8529 mod g(x) and an error at stream bit 0
+     - degree 2, one root counted (lane 2 of group 0)
+     - 0xD000, bit 0 flipped back
+   * - x^8528 mod g(x)
+     - 1 + alpha^8528 x, its root on lane 1 of group 0
+     - 0xD000, no bit flipped
+   * - x^8528 mod g(x) and an error at stream bit 8,191
+     - degree 2, one root counted
+     - 0xD000, bit 8,191 flipped back
+
+Neither 8,528 nor 8,529 is a real position, so the expected status is the same at every LANES, and a failed
+root check keeps its flips, so the real error is undone in the data. The reference model's tests decode all
+four, and show that a search with lane 0 or lane 1 of group 0 left unmasked at LANES = 10 would report two of
+them corrected. The extra bench ``bchd_padded_lanes_tb`` streams the four among good codewords, first sustained
+with every interval between last beats exactly 853 cycles and then with input gaps and output back-pressure,
+and fails unless ``CONFIG`` reads LANES = 10. It is an extra bench of the derivative's sign-off configuration,
+so it runs in CI and in the mutant check, and ``make padded-mutants`` runs it against two hand-made mutants of
+the Chien search that unmask lane 0 or lane 1, both of which must fail it. LANES = 9, where positions 8,529 to
+8,531 fall on lanes 2 to 0, is built by no level and has no case.
+
+Power plan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the same goal of at most 36.0 mW on the workload run at TT (``power_mw`` as the sign-off's
+power check computes it), because the controller's budget for a channel does not grow with the channel's rate.
+We scale release 3.0's figures by unit (run 47, 33.45 mW) to ten lanes and 853 cycles:
+
+* A unit that does a fixed amount of work per codeword (key equation, erasure locator, landing, correction,
+  registers and the slot ports) does it 1,066 / 853 = 1.250 times as often. The flops' clock pins toggle every
+  cycle whatever the rate, so the low figure scales only the unit's power less its flops' power (run 40's split,
+  taken as clock pins since these flops change in under 5% of cycles), and the high figure scales all of it.
+* The Chien search and the syndrome bank work in every cycle at both levels and grow by their cell ratios,
+  17,152 / 14,545 = 1.179 and 6,118 / 5,690 = 1.075.
+* The SRAMs' clocks are gated by their accesses, so their Liberty dynamic power follows the access rate. Their
+  leakage (1.16 mW of their 2.67 mW) does not change, and neither does the 12.5 mW that the specification fixes
+  for the macros.
+* Clock trees, repair buffers and other logic follow the cell count, 59,638 / 56,427 = 1.057. The tree is set
+  mostly by its 8,331 sinks (0.5% more), so this is the cautious choice. In the high figure the repair buffers
+  and other logic also follow the rate, 1.057 x 1.250 = 1.321.
+
+.. table:: Power on the workload at TT, mW (estimates resting on the SRAMs' typical-only views)
+
+   ==========================  ======  ===================================  ======  ======
+   Unit                        Run 47  Scaling                              Low     High
+   ==========================  ======  ===================================  ======  ======
+   Slot macros, dynamic          1.49  access rate, 1.250                     1.86    1.86
+   Slot macros, leakage          1.03  none                                   1.03    1.03
+   Slot ports and gates          0.11  rate, flops (0.08) apart in low        0.12    0.14
+   Erasure list                  0.15  access rate on 0.02, leakage apart     0.16    0.16
+   Key equation                  3.91  rate, flops (3.13) apart in low        4.11    4.89
+   Chien search                  3.67  cells, 1.179                           4.33    4.33
+   Repair buffers                3.27  cells, 1.057 (high 1.321)              3.46    4.32
+   Clock trees                   2.55  cells, 1.057                           2.70    2.70
+   Syndrome bank                 2.18  cells, 1.075                           2.34    2.34
+   Landing                       0.91  rate, flops (0.88) apart in low        0.92    1.14
+   Erasure locator               0.85  rate, flops (0.84) apart in low        0.85    1.06
+   Correction                    0.36  rate, flops (0.33) apart in low        0.37    0.45
+   Registers                     0.14  rate, flops (0.14) apart in low        0.14    0.17
+   Spare cells                   0.13  none                                   0.13    0.13
+   Other logic, hold buffers     0.21  cells, 1.057 (high 1.321)              0.22    0.28
+   Fixed macro power            12.50  none                                  12.50   12.50
+   Total                        33.46                                        35.2    37.5
+   ==========================  ======  ===================================  ======  ======
+
+The rows are rounded, and run 47's units add up to 33.46 mW against its measured 33.45. The derivative comes to
+35.2 to 37.5 mW, 0.8 mW under the goal at the low end and 1.5 mW over it at the high end. It was first estimated
+at 35.5 to 37.1 mW. Our low end is lower because the macros' leakage does not follow the access rate here, and
+our high end is higher because the repair buffers and other logic do follow the rate. The repair buffers are
+the least known term, since the breakdown does not split them by unit.
+
+These items can close the gap, in the order that the figures give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 14 50
+
+   * - Item
+     - Change
+     - Estimate
+     - Remarks
+   * - P2
+     - Clock gates on registers whose enable is low most of the time
+     - -1.2 mW
+     - Estimated for release 3.0. At ten lanes landing is busy in 267 of 853 cycles, so its share falls from
+       0.48 to 0.44 mW, and the total stays near 1.2 mW. The gates are generated only for LANES above 8, so
+       ``bchd``'s netlist stays release 3.0's and is proved equal, and the syndrome bank, whose buffer ends the
+       worst path, is left out.
+   * - P5
+     - Fewer repair buffers
+     - up to -3.3 mW
+     - Repair buffers took 3.27 mW at release 3.0 (3.09 mW for 12,703 buffers and inverters at release 2.1).
+       Ten lanes add repair work, so it is priced only from the repair-area breakdown of the derivative's
+       first routed layout.
+
+The derivative's first routed layout is measured by the sign-off's power check. If it gives at most 36.0 mW, no
+power item is built and ``bchd`` stays as released. Up to about 37.2 mW, P2 is built for LANES above 8, with a
+unit bench and hand-made mutants of the new gates as for the SRAM gates of release 3.0. Above that, P2 and the
+part of P5 that the repair-area breakdown prices are built and measured together. A figure that still misses
+stands in ``signoff/pending`` with its cause.
+
+The derivative's first routed layout took 35.79 mW on the workload at TT in its first whole sign-off (run 49),
+0.21 mW under the goal and near the low end of the estimate, so no power item is built and ``bchd`` stays as
+released. The SRAMs' part of that figure (3.03 mW from their Liberty views and the 12.5 mW fixed for them)
+rests on typical-only views and is an estimate. The floorplan printed the column edges derived above (west to
+81.4 um, middle to 143.7 um).
