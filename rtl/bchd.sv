@@ -1,6 +1,12 @@
 // BCH errors-and-erasures decoder for one NAND channel
+
+// The derivative's design description sets the lane count, since a testbench may not override a parameter.
+`ifndef BCHD_LANES
+`define BCHD_LANES 8
+`endif
+
 module bchd #(
-  parameter int LANES = 8
+  parameter int LANES = `BCHD_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
