@@ -7,7 +7,7 @@ EQUIVALENCE := eqcheck
 # Synthesis: $(call synthesize,set-up,constraints,result folder,RTL files)
 define synthesize
 mkdir -p $(3)
-$(SYNTHESIS) tools/synthesis.tcl $(1) $(2) /opt/signoff $(3) $(4) > $(3)/synthesis.log 2>&1 \
+env RTL_DEFINES="$(RTL_DEFINES)" $(SYNTHESIS) tools/synthesis.tcl $(1) $(2) /opt/signoff $(3) $(4) > $(3)/synthesis.log 2>&1 \
   || { tail -20 $(3)/synthesis.log; exit 1; }
 grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(3)/synthesis.log || true
 endef
@@ -23,12 +23,12 @@ endef
 # folder, so it runs in the real folder with its inputs one level down. The scan outputs come off both sides,
 # and the job holds scan_en and test_mode at 0. Both resets are named, or the netlist's registers without a
 # reset may start in a state that the RTL cannot reach.
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_WALL_S := 3600
 
 define equivalence
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-$(SYNTHESIS) ref --top bchd $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v \
+$(SYNTHESIS) ref --top bchd $(foreach define,$(RTL_DEFINES),-D $(define)) $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v \
   --findings $(EQUIV_DIR)/in/findings.txt $(1) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 python3 tools/remove_scan_outputs.py $(2) > $(EQUIV_DIR)/in/net.v
 cp -r $(realpath $(3)) $(EQUIV_DIR)/in/stages
@@ -61,8 +61,8 @@ comma := ,
 
 # The layout tool's forecast under each extraction engine it can follow, against the same OpenRCX extraction
 EXTRACTION_VERSIONS := main f48ff27f e6c046fa 164eeb49 79f63564
-VERSIONS_DIR := build/rc_versions
-rc-versions: build/rc_correlation/nets.csv
+VERSIONS_DIR := $(BUILD)/rc_versions
+rc-versions: $(RC_DIR)/nets.csv
 	@mkdir -p $(VERSIONS_DIR)
 	@for version in $(EXTRACTION_VERSIONS); do \
 	  mkdir -p $(VERSIONS_DIR)/$$version; \

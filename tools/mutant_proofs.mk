@@ -1,7 +1,7 @@
 # Unit proofs and unit testbenches of the mutants that survived the sign-off draw --seed 1
 
 FLOW_HOME ?= /opt/orfs/flow
-MUTANT_DIR ?= build/mutant_proofs
+MUTANT_DIR ?= $(BUILD)/mutant_proofs
 MUTANT_SYNTHESIS ?= gatesyn
 MUTANT_EQUIVALENCE ?= eqcheck
 MUTANT_SIMULATOR ?= poppy

@@ -1,4 +1,4 @@
-# Synthesis of bchd at the slow corner, run by gatesyn
+# Synthesis of either level at the slow corner, run by gatesyn
 # Words: set-up file, constraints, folder the constraints may source from, result folder, then the RTL files
 set sources [lassign $argv setup_file sdc_file sdc_dir out_dir]
 source $setup_file
@@ -22,8 +22,12 @@ source $layer_rc_file
 # Registers map to plain flops, and the scan step swaps each for its SDFH twin after the floorplan.
 set_dont_use [concat $dont_use_cells {SDFH*}]
 
-# Design
-read_rtl -top bchd {*}$sources
+# Design, with the level's defines (BCHD_LANES for the ten-lane derivative)
+set define_options {}
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}] {
+  lappend define_options -define $define
+}
+read_rtl -top bchd {*}$define_options {*}$sources
 set_reset_inputs {rst_n s_axil_aresetn}
 
 # Registers keep their names and polarity, so that the register-level checks can pair them with the RTL.
