@@ -400,6 +400,17 @@ def grouped_chien_roots(psi, lanes, include_padding=False):
     return sorted(roots)
 
 
+def unmasked_lane_roots(psi, lanes, unmasked_lanes):
+    """Roots of the grouped search when the given padded lanes of the first group are left out of the mask.
+
+    This is what a faulty Chien stage would count. Lane l of group 0 tests position 8527 + P - l.
+    """
+    padding = padding_bits(lanes)
+    counted = {N_BITS - 1 + padding - lane for lane in unmasked_lanes if lane < padding}
+    return [position for position in grouped_chien_roots(psi, lanes, include_padding=True)
+            if position < N_BITS or position in counted]
+
+
 def status_word(corrected=0, erasures=0, overflow=False, uncorrectable=False, framing=False, cause=CAUSE_NONE):
     return (corrected
             | erasures << STATUS_ERASURES_LSB
@@ -409,7 +420,7 @@ def status_word(corrected=0, erasures=0, overflow=False, uncorrectable=False, fr
             | cause << STATUS_CAUSE_LSB)
 
 
-def decode(bits, flags, erasure_enable=True):
+def decode(bits, flags, erasure_enable=True, search=chien_roots):
     syndromes = compute_syndromes(bits)
     erasure_positions, overflow, flag_count = select_erasures(flags, erasure_enable)
     erasure_count = len(erasure_positions)
@@ -427,7 +438,7 @@ def decode(bits, flags, erasure_enable=True):
     zero_erasures = [stream_index for stream_index, (_, _, value) in zip(erasure_positions, forney) if value == 0]
 
     # Chien search
-    roots = chien_roots(psi)
+    roots = search(psi)
     root_fail = len(roots) != degree
 
     # Correction and status
@@ -436,8 +447,10 @@ def decode(bits, flags, erasure_enable=True):
     if not (length_fail or forney_fail):
         skipped = {position_of(stream_index) for stream_index in zero_erasures}
         flips = [position for position in roots if position not in skipped]
+        # A root past the codeword, which only a faulty search reports, is counted but has no bit to flip
         for position in flips:
-            corrected_bits[N_BITS - 1 - position] ^= 1
+            if position < N_BITS:
+                corrected_bits[N_BITS - 1 - position] ^= 1
 
     if length_fail:
         cause = CAUSE_LENGTH
@@ -560,9 +573,14 @@ def m47_pattern():
     return binary_div(GENERATOR, minimal_polynomial(47))
 
 
+def padded_root_pattern(position):
+    """x^position mod g(x): the syndromes of one error at a position past the codeword, all in the parity bits."""
+    return binary_mod(1 << position, GENERATOR)
+
+
 def shortened_root_pattern():
     """x^8528 mod g(x): the syndromes of one error at position 8528, which lies on a padded lane."""
-    return binary_mod(1 << N_BITS, GENERATOR)
+    return padded_root_pattern(N_BITS)
 
 
 def pattern_case(rng, pattern, description):
@@ -1044,7 +1062,43 @@ def erasure_off_set(rng):
     return VectorSet("erasure_off", "expected results with CTRL.ERASURE_EN = 0", [corrects, fails, many])
 
 
-VECTOR_SETS = [workload_set, review_set, sweep_set, uncorrectable_set, flags_set, erasure_off_set]
+def error_case(rng, stream_indices, description):
+    case = make_case(rng, 0, 0, 0, description)
+    for stream_index in stream_indices:
+        case.received[stream_index] ^= 1
+    case.error_positions = sorted(stream_indices)
+    return case
+
+
+def padded_root_case(rng, position, error=None):
+    """A codeword plus x^position mod g, with one more error at stream bit `error` if given."""
+    description = f"codeword + x^{position} mod g, root on padded position {position}"
+    case = pattern_case(rng, padded_root_pattern(position), description)
+    if error is not None:
+        case.received[error] ^= 1
+        case.error_positions = [error]
+        case.description += f", error at stream bit {error}"
+    return case
+
+
+def padded_lanes_set(rng):
+    # At LANES = 10 the first Chien group holds positions 8529 and 8528 on lanes 0 and 1, then stream bits 0 to
+    # 7. Good codewords stand before, between and after the four padded cases, so that a codeword lost, repeated
+    # or shifted in the pipeline shows too.
+    cases = [
+        error_case(rng, [0, 1, 2, 8527], "errors at stream bits 0, 1, 2 and 8527, the first real lanes and position 0"),
+        padded_root_case(rng, 8529),
+        padded_root_case(rng, 8529, error=0),
+        make_case(rng, 12, 8, 4),
+        padded_root_case(rng, 8528),
+        padded_root_case(rng, 8528, error=8191),
+        make_case(rng, 20, 8, 4),
+    ]
+    return VectorSet("padded_lanes", "roots on the padded positions 8529 and 8528 of LANES = 10 among good codewords",
+                     cases)
+
+
+VECTOR_SETS = [workload_set, review_set, sweep_set, uncorrectable_set, flags_set, erasure_off_set, padded_lanes_set]
 
 
 def build_vector_set(builder, seed):
@@ -1103,6 +1157,7 @@ vector sets:
   uncorrectable  each failure cause, the g/m47 pattern, a root outside the codeword, deg(Psi) < L
   flags          16 and 17 flags, ignored flags in the last beat, erasures in the parity
   erasure_off    flagged codewords decoded with CTRL.ERASURE_EN = 0 (every other set expects 1)
+  padded_lanes   roots on positions 8529 and 8528, the padded lanes at LANES = 10, among good codewords
 
 files per set:
   NAME.in.hex      one {tuser[31:0], tdata[31:0]} word per input beat, 267 beats per codeword
@@ -1114,7 +1169,9 @@ as a module:
   decode(bits, flags, erasure_enable) takes 8,528 bits and flags in stream order and returns every
   intermediate value (syndromes, gamma, modified_syndromes, psi, length, degree, iterations, omega,
   forney, zero_erasures, roots, flips, corrected_bits, status). chien_start_coefficients(psi, lanes)
-  gives Psi scaled for the first Chien group, and stream_model(beats) adds the framing rules.
+  gives Psi scaled for the first Chien group, and stream_model(beats) adds the framing rules. With
+  search=lambda psi: unmasked_lane_roots(psi, lanes, [0]), decode stands for a Chien stage that counts
+  roots on padded lane 0.
 
 example:
   python3 model/bchd_model.py vectors --out tests/cases --seed 1

@@ -45,11 +45,16 @@ def files(args):
             fail(f"mutant {name} is listed twice")
         folders[name] = text.replace(original, mutated)
         names.append(name)
+    # The design's defines, NAME=VALUE strings or a table, open each file list
+    defines = design.get("defines") or []
+    if isinstance(defines, dict):
+        defines = [f"{name}={value}" for name, value in defines.items()]
     for name, body in folders.items():
         folder = out / name
         folder.mkdir(exist_ok=True)
         (folder / args.target).write_text(body)
-        listed = [str(folder / args.target) if path == regs[0] else path for path in sources]
+        listed = [f"+define+{define}" for define in defines]
+        listed += [str(folder / args.target) if path == regs[0] else path for path in sources]
         listed += args.models + (args.bench or design["bench"]["files"])
         (folder / "files.f").write_text("\n".join(listed) + "\n")
     (out / "mutants.txt").write_text("\n".join(names) + "\n")

@@ -114,3 +114,91 @@ def test_short_locator_vector(uncorrectable, erasures):
     outputs = data_lines(CASES / "uncorrectable.out.hex")[index * model.N_BEATS_OUT:(index + 1) * model.N_BEATS_OUT]
     assert outputs == [f"{word:08x}" for word in model.output_beats(case.received)], \
         "expected output is not the received word"
+
+
+# Roots on the padded lanes at LANES = 10, where the first Chien group starts P = 2 positions before the codeword.
+# Virtual bit v is stream bit v - P, at position 8527 - (v - P), so lane 0 tests 8529 and lane 1 tests 8528.
+TEN_LANES = 10
+PADDED_WORDS = [(8529, None), (8529, 0), (8528, None), (8528, 8191)]
+PADDED_IDS = [f"x{position}" + (f"+bit{error}" if error is not None else "") for position, error in PADDED_WORDS]
+ROOT_FAILURE = model.status_word(uncorrectable=True, cause=model.CAUSE_ROOTS)
+
+
+def padded_word(position, error):
+    """x^position mod g(x) as an 8,528-bit received word, with stream bit `error` also set if given."""
+    poly = model.padded_root_pattern(position)
+    if error is not None:
+        poly ^= 1 << model.position_of(error)
+    return model.poly_to_bits(poly)
+
+
+def test_padded_lane_positions():
+    padding = model.padding_bits(TEN_LANES)
+    assert padding == 2 and model.padded_positions(TEN_LANES) == [8528, 8529]
+    assert [model.N_BITS - 1 + padding - lane for lane in range(padding + 1)] == [8529, 8528, 8527]
+    assert model.position_of(0) == 8527 and model.position_of(8191) == model.N_PARITY_BITS
+
+
+@pytest.mark.parametrize("position, error", PADDED_WORDS, ids=PADDED_IDS)
+def test_padded_root_is_uncorrectable(position, error):
+    bits = padded_word(position, error)
+    pattern = model.padded_root_pattern(position)
+    assert pattern >> model.N_PARITY_BITS == 0, "x^position mod g reaches past the parity bits"
+    assert model.bits_to_poly(bits) == pattern ^ (0 if error is None else 1 << (model.N_BITS - 1 - error))
+    if error is not None:
+        assert bits[error] == 1 and model.input_beats(bits, [0] * model.N_BITS)[error // 32][1] >> error % 32 & 1
+
+    decoding = model.decode(bits, [0] * model.N_BITS)
+    real_roots = [] if error is None else [model.position_of(error)]
+    assert decoding.length == decoding.degree == len(real_roots) + 1
+    assert decoding.roots == real_roots
+    assert model.grouped_chien_roots(decoding.psi, TEN_LANES) == real_roots
+    assert model.grouped_chien_roots(decoding.psi, TEN_LANES, include_padding=True) == sorted(real_roots + [position])
+    assert decoding.status == ROOT_FAILURE, f"status {decoding.status:04x}, expected {ROOT_FAILURE:04x}"
+    fields = {"corrected": decoding.status & 0x3F, "erasures": decoding.status >> model.STATUS_ERASURES_LSB & 0x1F,
+              "erasure_overflow": decoding.status >> model.STATUS_OVERFLOW & 1,
+              "uncorrectable": decoding.status >> model.STATUS_UNCORRECTABLE & 1,
+              "framing_error": decoding.status >> model.STATUS_FRAMING & 1, "cause": decoding.cause}
+    assert fields == {"corrected": 0, "erasures": 0, "erasure_overflow": 0, "uncorrectable": 1, "framing_error": 0,
+                      "cause": model.CAUSE_ROOTS}
+
+    # A root failure keeps its flips, so the real error is already undone in the data sent
+    assert decoding.corrected_bits == model.poly_to_bits(pattern)
+    masked = model.decode(bits, [0] * model.N_BITS, search=lambda psi: model.unmasked_lane_roots(psi, TEN_LANES, []))
+    assert masked.status == decoding.status and masked.corrected_bits == decoding.corrected_bits
+
+
+@pytest.mark.parametrize("position, error", PADDED_WORDS, ids=PADDED_IDS)
+def test_padded_root_counted_looks_corrected(position, error):
+    """A search that counts the root on its padded lane reports the codeword corrected, so the case is sharp."""
+    bits = padded_word(position, error)
+    degree = 1 if error is None else 2
+    corrected = model.status_word(corrected=degree)
+    for unmasked in ([0], [1], [0, 1]):
+        decoding = model.decode(bits, [0] * model.N_BITS,
+                                search=lambda psi: model.unmasked_lane_roots(psi, TEN_LANES, unmasked))
+        counted = model.N_BITS - 1 + model.padding_bits(TEN_LANES) - position in unmasked
+        expected = corrected if counted else ROOT_FAILURE
+        assert decoding.status == expected, f"lanes {unmasked} unmasked: status {decoding.status:04x}"
+
+    decoding = model.decode(bits, [0] * model.N_BITS,
+                            search=lambda psi: model.grouped_chien_roots(psi, TEN_LANES, include_padding=True))
+    assert not decoding.uncorrectable and decoding.status == corrected
+
+
+def test_padded_lanes_vectors():
+    vector_set = model.build_vector_set(model.padded_lanes_set, 1)
+    statuses = [int(line.split()[0], 16) for line in data_lines(CASES / "padded_lanes.status.hex")]
+    padded = 0
+    for index, case in enumerate(vector_set.cases):
+        if "padded position" not in case.description:
+            assert statuses[index] == model.check_correctable(case).status
+            continue
+        padded += 1
+        position = int(case.description.split("padded position ")[1].split(",")[0])
+        lane = model.N_BITS - 1 + model.padding_bits(TEN_LANES) - position
+        assert statuses[index] == ROOT_FAILURE
+        faulty = model.decode(case.received, case.flags,
+                              search=lambda psi: model.unmasked_lane_roots(psi, TEN_LANES, [lane]))
+        assert not faulty.uncorrectable and faulty.status != statuses[index], f"{case.description}: not sharp"
+    assert padded == 4
