@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan shift test of a bchd gate netlist through every chain of the chain list."""
+"""Scan shift test of a bchd gate netlist through every chain of the chain list, with every SRAM holding its
+words while the chains shift."""
 
 import argparse
 import json
@@ -18,6 +19,11 @@ TOP = "scan_shift_tb"
 REPORT = re.compile(r"^scan: chain (\d+) length (\d+) shifts (\d+) compared (\d+) mismatches (\d+) early (\d+) "
                     r"first (-|\d+)$")
 DONE = re.compile(r"^scan: done after (\d+) phases$")
+KEPT = re.compile(r"^scan: memory (\S+) words (\d+) changed (\d+) first (-|\d+) enabled (\d+)$")
+MEMORIES = tuple(f"u_slot_buffer.g_slot[{slot}].u_sram.u_macro" for slot in range(8)) + ("u_erasure_list.u_macro",)
+# Verdict exit status: a check found a fault, or the checks could not run
+FAULT = 1
+UNUSABLE = 2
 
 
 def read_chains(path):
@@ -51,6 +57,74 @@ def scan_flop_count(netlist, chained_names=()):
     spliced into a chain counts."""
     names = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)", Path(netlist).read_text(), re.M)
     return sum(1 for name in names if not name.startswith("spare_") or name in chained_names)
+
+
+def memory_models(paths):
+    """Module name to its word array, width and depth, from the behavioural memory models."""
+    models = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^\s*module\s+(\w+)\s*\((.*?)\);(.*?)^\s*endmodule", text, re.M | re.S):
+            name, ports, body = match.groups()
+            arrays = re.findall(r"^\s*(?:logic|reg)\s*\[(\d+):0\]\s*(\w+)\s*\[(\d+)\]\s*;", body, re.M)
+            pins = set(re.findall(r"(\w+)\s*(?:,|$)", ports.strip()))
+            if len(arrays) != 1 or not {"clk", "ce_in"} <= pins:
+                raise SystemExit(f"{path}: model {name} needs one word array and the pins clk and ce_in")
+            width, array, depth = arrays[0]
+            models[name] = {"array": array, "width": int(width) + 1, "depth": int(depth)}
+        names = re.findall(r"^\s*module\s+(\w+)", text, re.M)
+        if not names or not set(names) <= set(models):
+            raise SystemExit(f"{path}: cannot read the memory models")
+    return models
+
+
+def memory_instances(netlist_text, models):
+    """Instance name to master of every memory macro in the netlist."""
+    pattern = re.compile(rf"^\s*({'|'.join(map(re.escape, models))})\s+(\\\S+|\w+)\s*\(", re.M)
+    found = {}
+    for master, name in pattern.findall(netlist_text):
+        found[name.removeprefix("\\")] = master
+    return found
+
+
+def read_damage(path):
+    """Edits of the netlist, one a line: tie INSTANCE PIN 0|1, or join INSTANCE PIN OTHER_INSTANCE OTHER_PIN,
+    which moves the pin onto the net of the other pin."""
+    edits = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if not (words[0] == "tie" and len(words) == 4 and words[3] in ("0", "1")) and \
+                not (words[0] == "join" and len(words) == 5):
+            raise SystemExit(f"{path}:{number}: cannot read: {line}")
+        edits.append((f"{path}:{number}", words[0], words[1:]))
+    return edits
+
+
+def pin_span(text, where, instance, pin):
+    """Start and end of the net text on one pin of one instance."""
+    reference = f"\\{instance} " if re.search(r"\W", instance) else instance
+    headers = list(re.finditer(rf"^\s*\w+\s+{re.escape(reference)}\s*\(", text, re.M))
+    if len(headers) != 1:
+        raise SystemExit(f"{where}: {len(headers)} instances named {instance}")
+    body_end = text.index(";", headers[0].end())
+    pins = list(re.finditer(rf"\.{re.escape(pin)}\(([^()]*)\)", text[headers[0].end():body_end]))
+    if len(pins) != 1:
+        raise SystemExit(f"{where}: {instance} has {len(pins)} pins {pin}")
+    return headers[0].end() + pins[0].start(1), headers[0].end() + pins[0].end(1)
+
+
+def damage(text, edits):
+    for where, verb, words in edits:
+        start, end = pin_span(text, where, words[0], words[1])
+        if verb == "tie":
+            net = f"1'b{words[2]}"
+        else:
+            source = pin_span(text, where, words[2], words[3])
+            net = text[source[0]:source[1]]
+        text = text[:start] + net + text[end:]
+    return text
 
 
 def schedule(chains):
@@ -103,6 +177,9 @@ module @TOP@;
 @PATTERNS@
   end
 
+  // Every word of every macro gets its own value
+@IMAGES@
+
   // Both clocks at 100 MHz, each stopped low between edges when its phase says so
   logic tick = 1'b0;
   logic clk_run = 1'b1;
@@ -142,6 +219,9 @@ module @TOP@;
   int early [CHAINS];
   int first [CHAINS];
 
+  // Test mode holds every ce_in low, so a macro clock edge with ce_in high or unknown is counted.
+@MEMORY_CHECKS@
+
   // scan_out stays X until the first bit arrives, so a known value before that means a short chain.
   task automatic check();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -158,6 +238,7 @@ module @TOP@;
   endtask
 
   initial begin
+    load();
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = pattern[chain][0];
       first[chain] = -1;
@@ -182,6 +263,7 @@ module @TOP@;
         $display("scan: chain %0d length %0d shifts %0d compared %0d mismatches %0d early %0d first %0d",
                  chain, LENGTH[chain], shifts[chain], compared[chain], mismatches[chain], early[chain], first[chain]);
     end
+    compare();
     $display("scan: done after %0d phases", PHASES);
     $finish;
   end
@@ -189,10 +271,59 @@ endmodule
 """
 
 
+def images(memories, seed):
+    """Distinct random words for every macro, none repeated anywhere, so that a word written to the wrong address
+    or macro shows."""
+    generator = random.Random(seed * 1000 + 500)
+    seen = set()
+    for memory in memories:
+        words = []
+        while len(words) < memory["depth"]:
+            word = generator.getrandbits(memory["width"])
+            if word not in seen:
+                seen.add(word)
+                words.append(word)
+        memory["image"] = words
+
+
+def memory_text(memories):
+    """Image constants, and the load, compare and enable watch of every macro, by hierarchical reference."""
+    constants = []
+    checks = []
+    load = []
+    compare = []
+    for index, memory in enumerate(memories):
+        width, depth = memory["width"], memory["depth"]
+        scope = f"dut.\\{memory['name']} "
+        array = f"{scope}.{memory['array']}"
+        words = [f"{width}'h{word:x}" for word in memory["image"]]
+        rows = ",\n    ".join(", ".join(words[start:start + 8]) for start in range(0, depth, 8))
+        constants.append(f"  localparam logic [{width - 1}:0] IMAGE_{index} [{depth}] = '{{\n    {rows}}};")
+        checks.append(f"  int changed_{index};\n  int first_changed_{index} = -1;\n  int enabled_{index};")
+        checks.append(f"  always @(posedge {scope}.clk) if ({scope}.ce_in !== 1'b0) enabled_{index}++;")
+        load.append(f"    for (int address = 0; address < {depth}; address++)\n"
+                    f"      {array}[address] = IMAGE_{index}[address];")
+        compare.append(f"""    for (int address = 0; address < {depth}; address++) begin
+      if ({array}[address] !== IMAGE_{index}[address]) begin
+        if (changed_{index} == 0) first_changed_{index} = address;
+        changed_{index}++;
+      end
+    end
+    if (first_changed_{index} < 0)
+      $display("scan: memory {memory['name']} words {depth} changed %0d first - enabled %0d", changed_{index},
+               enabled_{index});
+    else
+      $display("scan: memory {memory['name']} words {depth} changed %0d first %0d enabled %0d", changed_{index},
+               first_changed_{index}, enabled_{index});""")
+    checks.append("  task automatic load();\n" + "\n".join(load) + "\n  endtask")
+    checks.append("  task automatic compare();\n" + "\n".join(compare) + "\n  endtask")
+    return "\n".join(constants), "\n\n".join(checks)
+
+
 def bench(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("files.f", "expect.json", "sim.log", "sim.status"):
+    for stale in ("files.f", "expect.json", "sim.log", "sim.status", "damaged.v"):
         (out / stale).unlink(missing_ok=True)
 
     chains = read_chains(arguments.chains)
@@ -202,6 +333,17 @@ def bench(arguments):
     if flops != chained:
         raise SystemExit(f"{netlist} has {flops} scan flops, the chain list {chained}")
     models = write_flavour_models(netlist, arguments.cell_models, arguments.memories, out)
+
+    source = netlist.read_text()
+    damaged = None
+    if arguments.damage:
+        damaged = (out / "damaged.v").resolve()
+        damaged.write_text(damage(source, read_damage(arguments.damage)))
+    shapes = memory_models(arguments.memories)
+    found = memory_instances(source, shapes)
+    order = [name for name in MEMORIES if name in found] + sorted(set(found) - set(MEMORIES))
+    memories = [{"name": name, "master": found[name], **shapes[found[name]]} for name in order]
+    images(memories, arguments.seed)
 
     phases = schedule(chains)
     counts = expected_counts(chains, phases)
@@ -225,56 +367,70 @@ def bench(arguments):
         "PATTERNS": "\n".join(f"    pattern[{index}] = {bits}'h{int(''.join(map(str, reversed(pattern))), 2):x};"
                               for index, pattern in enumerate(patterns)),
     }
+    fields["IMAGES"], fields["MEMORY_CHECKS"] = memory_text(memories)
     text = BENCH
     for key, value in fields.items():
         text = text.replace(f"@{key}@", value)
     (out / f"{TOP}.sv").write_text(text)
-    (out / "files.f").write_text("\n".join(models + [str(netlist), str((out / f"{TOP}.sv").resolve())]) + "\n")
+    simulated = damaged or netlist
+    (out / "files.f").write_text("\n".join(models + [str(simulated), str((out / f"{TOP}.sv").resolve())]) + "\n")
 
-    expect = {"netlist": str(netlist), "seed": arguments.seed, "phases": phases, "chains": []}
+    expect = {"netlist": str(netlist), "damage": arguments.damage, "seed": arguments.seed, "phases": phases,
+              "memories": [{key: memory[key] for key in ("name", "master", "width", "depth")}
+                           for memory in memories],
+              "chains": []}
     for chain, (shifts, compared) in zip(chains, counts):
         entry = {key: chain[key] for key in ("index", "clock", "length", "inversions")}
         entry.update(shifts=shifts, compared=compared)
         expect["chains"].append(entry)
     (out / "expect.json").write_text(json.dumps(expect, indent=1))
     cycles = sum(runs[2] for runs in phases)
-    print(f"scan: bench for {len(chains)} chains, {chained} flops, {cycles} cycles, in {out}")
+    words = sum(memory["depth"] for memory in memories)
+    print(f"scan: bench for {len(chains)} chains, {chained} flops, {cycles} cycles, {len(memories)} memories "
+          f"of {words:,} words, in {out}")
 
 
 def verdict(arguments):
     out = Path(arguments.out)
-    failures = []
+    unusable = []
+    faults = []
     expect = json.loads((out / "expect.json").read_text())
     status_file = out / "sim.status"
     status = status_file.read_text().strip() if status_file.exists() else "missing"
     if status != "0":
-        failures.append(f"the simulator ended with status {status}" + (" (time-out)" if status == "124" else ""))
+        unusable.append(f"the simulator ended with status {status}" + (" (time-out)" if status == "124" else ""))
     log_file = out / "sim.log"
     log = log_file.read_text(errors="replace").splitlines() if log_file.exists() else []
 
     results = {}
+    kept = {}
     finished = False
     for line in log:
         if not line.startswith("scan:"):
             continue
         match = REPORT.match(line)
+        memory = KEPT.match(line)
         if match:
             index = int(match.group(1))
             if index in results:
-                failures.append(f"chain {index} reported twice")
+                unusable.append(f"chain {index} reported twice")
             results[index] = [int(value) if value != "-" else None for value in match.groups()[1:]]
+        elif memory:
+            if memory.group(1) in kept:
+                unusable.append(f"memory {memory.group(1)} reported twice")
+            kept[memory.group(1)] = [int(value) if value != "-" else None for value in memory.groups()[1:]]
         elif DONE.match(line) and int(DONE.match(line).group(1)) == len(expect["phases"]):
             finished = True
         else:
-            failures.append(f"cannot read log line: {line}")
+            unusable.append(f"cannot read log line: {line}")
     if not finished:
-        failures.append("the bench did not finish")
+        unusable.append("the bench did not finish")
 
     print(f"{'chain':>5}  {'clock':<11}  {'length':>6}  {'shifts':>6}  {'compared':>8}  {'mismatches':>10}  result")
     for chain in expect["chains"]:
         index = chain["index"]
         if index not in results:
-            failures.append(f"chain {index} not reported")
+            unusable.append(f"chain {index} not reported")
             print(f"{index:>5}  {chain['clock']:<11}  {chain['length']:>6}  {'-':>6}  {'-':>8}  {'-':>10}  FAIL")
             continue
         length, shifts, compared, mismatches, early, first = results[index]
@@ -287,16 +443,49 @@ def verdict(arguments):
         if early:
             problems.append(f"scan_out known {early} times before {length} shifts")
         if problems:
-            failures.append(f"chain {index}: " + "; ".join(problems))
+            faults.append(f"chain {index}: " + "; ".join(problems))
         print(f"{index:>5}  {chain['clock']:<11}  {chain['length']:>6}  {shifts:>6}  {compared:>8}  {mismatches:>10}  "
               f"{'pass' if not problems else 'FAIL'}")
 
-    for failure in failures:
+    # Every macro of the design must be in the netlist and come back whole
+    print()
+    print(f"{'memory':<40}  {'words':>5}  {'changed':>7}  {'enabled':>7}  result")
+    loaded = {memory["name"]: memory for memory in expect["memories"]}
+    names = list(MEMORIES) + sorted(set(loaded) - set(MEMORIES))
+    whole = 0
+    words = 0
+    for name in names:
+        if name not in loaded:
+            unusable.append(f"memory {name} is not in the netlist")
+            print(f"{name:<40}  {'-':>5}  {'-':>7}  {'-':>7}  FAIL")
+            continue
+        if name not in kept:
+            unusable.append(f"memory {name} not reported")
+            print(f"{name:<40}  {'-':>5}  {'-':>7}  {'-':>7}  FAIL")
+            continue
+        depth, changed, first, enabled = kept[name]
+        problems = []
+        if depth != loaded[name]["depth"]:
+            unusable.append(f"memory {name}: {depth} words reported, {loaded[name]['depth']} loaded")
+            problems.append("depth")
+        if changed:
+            faults.append(f"memory {name}: {changed} of {depth} words changed, the first at address {first}")
+            problems.append("changed")
+        if enabled:
+            faults.append(f"memory {name}: ce_in not low at {enabled} clock edges")
+            problems.append("enabled")
+        whole += not problems
+        words += depth
+        print(f"{name:<40}  {depth:>5}  {changed:>7}  {enabled:>7}  {'pass' if not problems else 'FAIL'}")
+    print(f"scan: memories {whole} of {len(names)} kept, {words:,} words")
+
+    for failure in unusable + faults:
         print(f"FAIL  {failure}")
-    if failures:
-        print(f"scan shift: FAIL on {expect['netlist']}")
-        sys.exit(1)
-    print(f"scan shift: pass, {len(expect['chains'])} chains of {expect['netlist']}")
+    netlist = expect["netlist"] + (f" with the damage of {expect['damage']}" if expect.get("damage") else "")
+    if unusable or faults:
+        print(f"scan shift: FAIL on {netlist}")
+        sys.exit(UNUSABLE if unusable else FAULT)
+    print(f"scan shift: pass, {len(expect['chains'])} chains and {len(names)} memories of {netlist}")
 
 
 def main():
@@ -308,6 +497,7 @@ def main():
     make.add_argument("--cell-models", nargs="+", required=True)
     make.add_argument("--memories", nargs="+", required=True)
     make.add_argument("--seed", type=int, default=1)
+    make.add_argument("--damage", help="edits to a copy of the netlist, to show the check failing")
     make.add_argument("--out", required=True)
     judge = commands.add_parser("verdict", help="read the simulation log")
     judge.add_argument("--out", required=True)
