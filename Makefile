@@ -1,4 +1,19 @@
-# bchd implementation flow
+# bchd implementation flow, one level at a time: LEVEL=bchd (the default) or LEVEL=bchd_lanes10
+
+# Level settings, read by the layout scripts too
+LEVEL ?= bchd
+export LEVEL
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
+$(if $(wildcard $(LEVEL_SETTINGS)),,$(error no settings for level $(LEVEL) in flow/levels))
+level_setting = $(strip $(shell sed -n 's/^set $(1) {\{0,1\}\([^}]*\)}\{0,1\} *$$/\1/p' $(LEVEL_SETTINGS)))
+BUILD := $(call level_setting,build_folder)
+DESIGN := $(call level_setting,design_file)
+SIGNOFF_CONFIG := $(call level_setting,signoff_config)
+RTL_DEFINES := $(call level_setting,rtl_defines)
+PINS_FILE := flow/$(call level_setting,pins_file)
+FROZEN_START := $(call level_setting,frozen_start)
+DRC_SEEDS ?= $(call level_setting,drc_seeds)
+LEVELS := bchd bchd_lanes10
 
 include tools/bchd.mk
 include tools/owncheck.mk
@@ -7,17 +22,17 @@ include tools/mutant_proofs.mk
 include tools/unit_benches.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-SETUP_DIR := build/flow/setup
-SYNTH_DIR := build/synth
-LAYOUT_DIR := build/layout
-STAMPS := build/flow/stamps
+SETUP_DIR := $(BUILD)/flow/setup
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+STAMPS := $(BUILD)/flow/stamps
 
 RTL := rtl/bchd_pkg.sv $(filter-out rtl/bchd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/bchd_func.sdc
 SHIFT_SDC := constraints/bchd_shift.sdc
 SETUP := $(SETUP_DIR)/setup.tcl
 NETLIST := $(SYNTH_DIR)/bchd.v
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS)
 HOOKS := tools/layout_hooks.tcl
 CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 PLACED := $(LAYOUT_DIR)/4_place
@@ -27,7 +42,7 @@ ROUTED := $(LAYOUT_DIR)/7_route
 REPAIRED := $(LAYOUT_DIR)/8_repair
 FINAL := $(REPAIRED)
 GDS := $(FINAL).gds
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD)/views
 # Release 1.2, whose signed-off DEF gives the pin list of the floorplan
 RELEASE_1_2 := d220836
 RELEASE_1_2_DIR := build/release_1_2
@@ -41,7 +56,7 @@ RELEASE_2_1_SHA256 := 67294133dc490f36ffc30c7496224ce181b0e0e6649be60cca8440b351
 USAGE_CORRECTION := flow/technology/usage_correction.csv scripts/usage_correction.py scripts/rc_factors.py \
   scripts/rc_correlation.py
 
-.PHONY: setup synth floorplan scan power-grid place cts global-route route repair gds picture-routed doc-images views signoff \
+.PHONY: setup synth floorplan scan power-grid place cts global-route route repair gds picture-routed doc-images views signoff region-congestion \
   check-flow check-layout picture equivalence equivalence-final ci-flow FORCE
 
 # $(call content,stamp,files): a checksum file that is rewritten only when the sums of the files differ. Each
@@ -62,7 +77,7 @@ $(SETUP): $(STAMPS)/setup.sum
 setup: $(SETUP)
 
 # Synthesis
-$(eval $(call content,synth,$(RTL) $(FUNC_SDC) $(SETUP) tools/synthesis.tcl tools/bchd.mk))
+$(eval $(call content,synth,$(RTL) $(FUNC_SDC) $(SETUP) $(LEVEL_SETTINGS) tools/synthesis.tcl tools/bchd.mk))
 $(NETLIST): $(STAMPS)/synth.sum
 	$(call synthesize,$(SETUP),$(FUNC_SDC),$(SYNTH_DIR),$(RTL))
 	python3 flow/unit_counts.py $@ --setup $(SETUP_DIR)/setup.json --json $(SYNTH_DIR)/units.json \
@@ -70,7 +85,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # Floorplan
-$(eval $(call content,floorplan,$(NETLIST) $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/floorplan.tcl flow/pins.tcl))
+$(eval $(call content,floorplan,$(NETLIST) $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/floorplan.tcl $(PINS_FILE)))
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(LAYOUT_DIR)
 	$(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log,$(layout_variables) \
@@ -163,18 +178,28 @@ doc-images: $(FINAL).png
 # Tool commands of the metal-only ECO round, kept for the next change
 include tools/eco.mk
 
-# Whole sign-off of the routed layout against release 2.1's outline and pins, the own checks on its netlist and
-# DEF, the spare check on a damaged copy, the stage margins, the repair-area breakdown, the hand-made mutants of
-# the refresh and CORRECTED_MAX logic, the unit benches with the clock-gate mutants and the DRC windows. The layer RC correlation runs last, and fails while
-# its target is missed.
-signoff: $(FINAL).odb $(GDS) $(RELEASE_2_1_DEF)
+# Whole sign-off of both levels, one after the other, each from its own build folder. The layer RC correlation
+# of both runs last, and make fails while its target is missed at either level.
+signoff:
+	$(MAKE) --no-print-directory LEVEL=bchd signoff-level
+	$(MAKE) --no-print-directory LEVEL=bchd_lanes10 signoff-level
+	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level rc-correlation || status=1; done; \
+	  exit $$status
+
+# Whole sign-off of one level's routed layout against its frozen start, the own checks on its netlist and DEF,
+# the spare check on a damaged copy, the stage margins, the repair-area breakdown, the hand-made mutants of the
+# refresh and CORRECTED_MAX logic, the unit benches with the clock-gate mutants, the level's own mutants and
+# the DRC windows
+LEVEL_MUTANTS := $(if $(filter bchd_lanes10,$(LEVEL)),padded-mutants)
+signoff-level: $(FINAL).odb $(GDS) $(FROZEN_START)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks CHECK_NETLIST=$(FINAL).v CHECK_DEF=$(FINAL).def CHECK_ROUTED=--routed
 	$(MAKE) equivalence-final
 	$(MAKE) spares-damaged CHECK_DEF=$(FINAL).def
-	$(MAKE) stage-margins repair-area refresh-mutants corrected-max-mutants unit-benches gate-mutants
+	$(MAKE) stage-margins repair-area refresh-mutants corrected-max-mutants unit-benches gate-mutants $(LEVEL_MUTANTS)
 	$(MAKE) drc-windows
-	$(MAKE) rc-correlation
+
+.PHONY: signoff-level
 
 # Release 1.2's routed layout, rebuilt from its commit and held to the sha256 of the signed-off DEF. Its make
 # needs build/signoff to exist. Only the pin list below reads it now.
@@ -206,13 +231,35 @@ $(RELEASE_2_1_DEF):
 	cp $(RELEASE_2_1_DIR)/source/build/eco/corrected_max/layout/8_eco.def $@
 release-2-1: $(RELEASE_2_1_DEF)
 
+# Release 3.0's final layout, the start of the derivative's frozen check, rebuilt from its commit and held to
+# the sha256 of its signed-off DEF
+RELEASE_3_0 := cd66214
+RELEASE_3_0_DIR := build/release_3_0
+RELEASE_3_0_DEF := $(RELEASE_3_0_DIR)/bchd.def
+RELEASE_3_0_SHA256 := a56a3cfec9e2aeb49ba4f9600618d7ccc6fbdf45ec042354f323350b6f4838aa
+$(RELEASE_3_0_DEF):
+	rm -rf $(RELEASE_3_0_DIR) && mkdir -p $(RELEASE_3_0_DIR)/source
+	git archive $(RELEASE_3_0) | tar -x -C $(RELEASE_3_0_DIR)/source
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u LEVEL $(MAKE) -C $(RELEASE_3_0_DIR)/source repair \
+	  > $(RELEASE_3_0_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_3_0_DIR)/build.log; exit 1; }
+	echo "$(RELEASE_3_0_SHA256)  $(RELEASE_3_0_DIR)/source/build/layout/8_repair.def" | sha256sum --quiet -c \
+	  || { echo "release 3.0: the rebuilt DEF is not the signed-off one"; exit 1; }
+	cp $(RELEASE_3_0_DIR)/source/build/layout/8_repair.def $@
+release-3-0: $(RELEASE_3_0_DEF)
+
 # The pin list of the floorplan, from release 1.2's signed-off DEF
 pins: $(RELEASE_1_2_DEF)
 	python3 scripts/release_pins.py $< --release "release 1.2 (commit $(RELEASE_1_2))" --out flow/pins.tcl
 
+# The derivative's pin list, bchd's pins moved along their edges onto its outline, with the register clock kept
+# within 8 um of the core clock
+pins-lanes10: $(SETUP)
+	python3 scripts/scale_pins.py flow/pins.tcl --from-level flow/levels/bchd.tcl --to-level flow/levels/bchd_lanes10.tcl \
+	  --tracks $(SETUP_DIR)/tracks.tcl --keep-offset s_axil_aclk:clk --out flow/pins_lanes10.tcl
+
 # Spare cells against their plan, on the placed or the routed layout
 SPARES_DEF = $(CHECK_DEF)
-SPARES_DIR := build/spares
+SPARES_DIR := $(BUILD)/spares
 spares: $(SPARES_DEF) $(PLACED)_spares.tsv
 	@mkdir -p $(SPARES_DIR)
 	python3 scripts/spares.py --def $(SPARES_DEF) --planned $(PLACED)_spares.tsv --setup $(SETUP_DIR)/setup.json \
@@ -227,7 +274,7 @@ spares-damaged: $(SPARES_DEF) $(PLACED)_spares.tsv
 
 $(PLACED)_spares.tsv: $(PLACED).odb ;
 
-.PHONY: release-1-2 release-2-1 pins spares spares-damaged
+.PHONY: release-1-2 release-2-1 release-3-0 pins pins-lanes10 spares spares-damaged
 
 # Constraints in both modes, macros and supplies on the placed layout
 $(eval $(call content,check_flow,$(PLACED).odb $(FUNC_SDC) $(SHIFT_SDC) $(SETUP) flow/check_flow.tcl))
@@ -252,27 +299,39 @@ $(PLACED).png: $(STAMPS)/picture.sum
 	  openroad -gui -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 picture: $(PLACED).png
 
+# Density of each unit column at placement, and its global-route usage by layer, with the column edges that
+# the floorplan printed
+congestion_columns = $(shell sed -n 's/^floorplan: regions west to \([0-9.]*\) um, middle to \([0-9.]*\) um.*/\1 \2/p' \
+  $(LAYOUT_DIR)/1_floorplan.log)
+$(LAYOUT_DIR)/congestion_%.txt: $(LAYOUT_DIR)/%.odb flow/region_congestion.tcl
+	test -n "$(congestion_columns)" || { echo "congestion: no column edges in $(LAYOUT_DIR)/1_floorplan.log"; exit 1; }
+	$(call layout,flow/region_congestion.tcl,$(LAYOUT_DIR)/congestion_$*.log,SETUP_TCL=$(abspath $(SETUP)) \
+	  IN=$(abspath $(LAYOUT_DIR)/$*) COLUMNS="$(congestion_columns)" STAGE=$(if $(filter 4_place,$*),place,route))
+	grep "^congestion:" $(LAYOUT_DIR)/congestion_$*.log > $@
+region-congestion: $(LAYOUT_DIR)/congestion_4_place.txt $(LAYOUT_DIR)/congestion_6_global_route.txt
+	@cat $^
+
 # Equivalence of the placed netlist, with scan, against the RTL
-$(eval $(call content,equivalence,$(PLACED).odb $(PLACED).v $(RTL) tools/bchd.mk tools/remove_scan_outputs.py))
-build/equiv/result.txt: $(STAMPS)/equivalence.sum
+$(eval $(call content,equivalence,$(PLACED).odb $(PLACED).v $(RTL) $(LEVEL_SETTINGS) tools/bchd.mk tools/remove_scan_outputs.py))
+$(BUILD)/equiv/result.txt: $(STAMPS)/equivalence.sum
 	rm -f $@
 	$(call equivalence,$(RTL),$(PLACED).v,$(SYNTH_DIR)/stages,$(shell sed -n 's/^set slow_libs {\(.*\)}/\1/p' $(SETUP)) $(shell sed -n 's/^set macro_libs {\(.*\)}/\1/p' $(SETUP)))
 	echo "equivalent" > $@
-equivalence: build/equiv/result.txt
+equivalence: $(BUILD)/equiv/result.txt
 
 # The same proof for the final netlist, with its clock trees, repairs and spares
-build/equiv_final/result.txt: $(FINAL).v $(RTL) tools/bchd.mk tools/remove_scan_outputs.py
+$(BUILD)/equiv_final/result.txt: $(FINAL).v $(RTL) $(LEVEL_SETTINGS) tools/bchd.mk tools/remove_scan_outputs.py
 	rm -f $@
 	$(call equivalence,$(RTL),$(FINAL).v,$(SYNTH_DIR)/stages,$(shell sed -n 's/^set slow_libs {\(.*\)}/\1/p' $(SETUP)) $(shell sed -n 's/^set macro_libs {\(.*\)}/\1/p' $(SETUP)))
 	echo "equivalent" > $@
-build/equiv_final/result.txt: EQUIV_DIR = $(realpath build)/equiv_final
-equivalence-final: build/equiv_final/result.txt
+$(BUILD)/equiv_final/result.txt: EQUIV_DIR = $(realpath $(BUILD))/equiv_final
+equivalence-final: $(BUILD)/equiv_final/result.txt
 
 # Continuous integration: synthesis through placement, its checks and the equivalence proof
 ci-flow: check-flow check-layout equivalence picture
 
 # Own checks: scan shift, unknowns after reset, layout targets
-OWNCHECK := build/owncheck
+OWNCHECK := $(BUILD)/owncheck
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
 MEMORY_MODELS := sim/fakeram7_256x34.sv sim/fakeram7_64x28.sv
@@ -283,13 +342,26 @@ CHECK_RTL ?= $(RTL)
 # --routed once CHECK_DEF is the routed layout, so that a DEF without wires fails
 CHECK_ROUTED ?=
 
-.PHONY: scan-shift reset-x reset-x-rtl reset-x-netlist check-targets own-checks
+.PHONY: scan-shift scan-shift-damaged reset-x reset-x-rtl reset-x-netlist check-targets own-checks
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	python3 scripts/scan_shift.py bench --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	  --cell-models $(CELL_MODELS) --memories $(MEMORY_MODELS) --seed $(SIMULATION_SEED) --out $(OWNCHECK)/scan_shift
 	$(call simulate,$(OWNCHECK)/scan_shift,scan_shift_tb,$(NETLIST_OPTIONS))
 	python3 scripts/scan_shift.py verdict --out $(OWNCHECK)/scan_shift
+
+# The same shift on a copy of the netlist whose slot 0 macro no longer sees test_mode, where the memory check
+# must fail while every chain passes
+scan-shift-damaged: $(CHECK_NETLIST) $(CHECK_CHAINS) tests/cases/scan_memory_damage.tsv
+	python3 scripts/scan_shift.py bench --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --cell-models $(CELL_MODELS) --memories $(MEMORY_MODELS) --seed $(SIMULATION_SEED) \
+	  --damage tests/cases/scan_memory_damage.tsv --out $(OWNCHECK)/scan_shift_damaged
+	$(call simulate,$(OWNCHECK)/scan_shift_damaged,scan_shift_tb,$(NETLIST_OPTIONS))
+	status=0; python3 scripts/scan_shift.py verdict --out $(OWNCHECK)/scan_shift_damaged > $(OWNCHECK)/scan_shift_damaged/verdict.txt \
+	  || status=$$?; cat $(OWNCHECK)/scan_shift_damaged/verdict.txt; \
+	  test $$status -eq 1 || { echo "scan: the damaged netlist gave exit $$status, not a failed check"; exit 1; }; \
+	  ! grep -q "^FAIL  chain" $(OWNCHECK)/scan_shift_damaged/verdict.txt \
+	  || { echo "scan: a chain failed on the damaged netlist, so the memory check was not what failed"; exit 1; }
 
 reset-x-rtl: $(CHECK_RTL) tests/reset_x_tb.sv
 	python3 scripts/reset_x.py files --rtl $(CHECK_RTL) --cell-models $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -308,10 +380,9 @@ reset-x: reset-x-rtl reset-x-netlist
 check-targets: $(CHECK_DEF)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --setup $(SETUP_DIR)/setup.json $(CHECK_ROUTED)
 
-own-checks: scan-shift reset-x check-targets spares
+own-checks: scan-shift scan-shift-damaged reset-x check-targets spares
 
 # Sign-off groups that need only the sources, and the early check of the placed layout
-SIGNOFF_CONFIG := signoff/bchd.toml
 
 .PHONY: model-test signoff-sources signoff-early test ci-model ci-mutants ci-coverage ci-bench ci-layout
 
@@ -322,7 +393,7 @@ model-test:
 SOURCE_GROUPS := lock,design,bench coverage mutants
 signoff-sources: $(foreach group,$(SOURCE_GROUPS),signoff-sources-$(subst $(comma),-,$(group)))
 signoff-sources-%:
-	signoff run $(SIGNOFF_CONFIG) --only $(subst -,$(comma),$*) --out build/signoff/sources_$*
+	signoff run $(SIGNOFF_CONFIG) --only $(subst -,$(comma),$*) --out build/signoff/sources_$(LEVEL)_$*
 
 signoff-early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
@@ -331,11 +402,20 @@ signoff-early: $(PLACED).def
 # side in order, and each side prints its time.
 define timed
 @start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(1); status=$$?; \
-  echo "ci: $(1) took $$(($$(date +%s) - start)) s"; exit $$status
+  echo "ci: $(LEVEL) $(1) took $$(($$(date +%s) - start)) s"; exit $$status
 endef
 
 test:
-	$(MAKE) --no-print-directory --output-sync=recurse -j5 ci-model ci-mutants ci-coverage ci-bench ci-layout
+	$(MAKE) --no-print-directory --output-sync=recurse -j9 ci-model \
+	  $(foreach level,$(LEVELS),ci-mutants-$(level) ci-coverage-$(level) ci-bench-$(level) ci-layout-$(level))
+
+# Each part of a level runs in a make of that level
+define ci_level
+ci-mutants-$(1) ci-coverage-$(1) ci-bench-$(1) ci-layout-$(1):
+	@$$(MAKE) --no-print-directory LEVEL=$(1) $$(patsubst %-$(1),%,$$@)
+.PHONY: ci-mutants-$(1) ci-coverage-$(1) ci-bench-$(1) ci-layout-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
 
 ci-model:
 	$(call timed,model-test unit-benches gate-mutants)
@@ -349,6 +429,7 @@ ci-coverage:
 ci-bench:
 	$(call timed,signoff-sources-lock-design-bench)
 
+# The unit testbenches of mutants 7 and 15 of draw 1 belong to bchd's draw.
 ci-layout:
 	$(call timed,synth)
 	$(call timed,place)
@@ -356,13 +437,13 @@ ci-layout:
 	$(call timed,equivalence)
 	$(call timed,signoff-early)
 	$(call timed,own-checks)
-	$(call timed,mutant-unit-tests)
+	$(if $(filter bchd,$(LEVEL)),$(call timed,mutant-unit-tests))
 
 # Layer RC against OpenRCX on the routed layout. The estimate is the router's own from its stored guides,
 # and the extraction runs in OpenROAD on the routed DEF, as at sign-off.
 RC_LAYOUT ?= $(FINAL)
-RC_DIR := build/rc_correlation
-OCCUPANCY_DIR := build/occupancy
+RC_DIR := $(BUILD)/rc_correlation
+OCCUPANCY_DIR := $(BUILD)/occupancy
 $(RC_DIR)/nets.csv: $(RC_LAYOUT).odb $(RC_LAYOUT).def $(FUNC_SDC) $(SETUP) $(SETTINGS) $(HOOKS) flow/rc_correlation.tcl \
   $(USAGE_CORRECTION)
 	@mkdir -p $(RC_DIR)
@@ -376,7 +457,7 @@ rc-correlation: $(RC_DIR)/nets.csv $(OCCUPANCY_DIR)/nets.csv
 
 # Where the estimate departs from OpenRCX: global-route usage along the guides against the routed neighbours,
 # and each net's error split into its length-and-layer and per-length factors
-FACTORS_DIR := build/rc_factors
+FACTORS_DIR := $(BUILD)/rc_factors
 $(FACTORS_DIR)/guides.csv: $(FINAL).odb $(SETUP) $(SETTINGS) flow/rc_factors.tcl
 	@mkdir -p $(FACTORS_DIR)
 	$(call layout,flow/rc_factors.tcl,$(FACTORS_DIR)/factors.log,SETUP_TCL=$(abspath $(SETUP)) \
@@ -389,13 +470,13 @@ rc-factors: $(RC_DIR)/nets.csv $(OCCUPANCY_DIR)/nets.csv $(FACTORS_DIR)/guides.c
 # run 17 (commit 274a8ae), whose estimate had no correction.
 usage-correction-fit: $(RC_DIR)/nets.csv $(FACTORS_DIR)/guides.csv
 	python3 scripts/usage_correction.py fit $(RC_DIR)/nets.csv --guides $(FACTORS_DIR)/guides.csv \
-	  --source "$(or $(FIT_SOURCE),the current layout)" --out build/usage_correction.csv
+	  --source "$(or $(FIT_SOURCE),the current layout)" --out $(BUILD)/usage_correction.csv
 
 .PHONY: rc-factors usage-correction-fit
 
 # Stage margins against the sign-off's setup slack at SS, timed in OpenROAD on its own SPEF
-SIGNOFF_SPEF := build/signoff/bchd/parasitics/SS.spef
-MARGIN_DIR := build/stage_margins
+SIGNOFF_SPEF := build/signoff/$(LEVEL)/parasitics/SS.spef
+MARGIN_DIR := $(BUILD)/stage_margins
 $(MARGIN_DIR)/signoff_endpoints.csv: $(FINAL).def $(SIGNOFF_SPEF) $(FUNC_SDC) $(SETUP) flow/signoff_endpoints.tcl \
   flow/reports.tcl
 	@test $(SIGNOFF_SPEF) -nt $(FINAL).def \
@@ -427,12 +508,11 @@ neighbour-occupancy: $(OCCUPANCY_DIR)/nets.csv
 # windows with dense routing and follows the routed database, so a seed list covers what it does only on the
 # layout it was chosen on. On release 3.0's layout seeds 1 to 32 judged all but two windows with cells, and
 # scripts/drc_seed_screen.py found the seeds after 32 whose draws hold those two (record of runs 43 to 48).
-# Seeds 1 to 48 did the same for release 2.0's layout.
+# Seeds 1 to 48 did the same for release 2.0's layout. Each level's settings give its list.
 DRC_BATCH := 4
-DRC_SEEDS ?= $(shell seq 1 32) 47 63 64
 DRC_LEFS = $(shell python3 -c "import json; d = json.load(open('$(SETUP_DIR)/setup.json')); \
   print(' '.join(d['cell_lefs'] + d['macro_lefs']))")
-DRC_DIR := build/drc
+DRC_DIR := $(BUILD)/drc
 drc-windows: $(GDS)
 	rm -rf $(DRC_DIR) && mkdir -p $(DRC_DIR)
 	@set -- $(DRC_SEEDS); while [ $$# -gt 0 ]; do \
@@ -441,26 +521,41 @@ drc-windows: $(GDS)
 	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$run --out $(DRC_DIR)/seed$$run > $(DRC_DIR)/seed$$run.log 2>&1 & \
 	  done; wait; \
 	done
-	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/bchd/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) \
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$(LEVEL)/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) \
 	  --json $(DRC_DIR)/windows.json > $(DRC_DIR)/windows.txt || { cat $(DRC_DIR)/windows.txt; exit 1; }
 	$(PYTHON_EXE) scripts/drc_window_contents.py $(FINAL).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
 	  --windows $(DRC_DIR)/windows.json --table $(DRC_DIR)/contents.tsv --cells > $(DRC_DIR)/contents.txt \
 	  || { cat $(DRC_DIR)/windows.txt $(DRC_DIR)/contents.txt; exit 1; }
 	@grep -v "^  " $(DRC_DIR)/windows.txt; cat $(DRC_DIR)/contents.txt
 
-.PHONY: neighbour-occupancy drc-windows
+# A short list of DRC seeds whose draws, with the whole sign-off run's own, hold every window with cells of the
+# level's final layout: each seed's run is stopped once its windows are cut, and seeds are picked greedily.
+# The list goes into the level's settings as drc_seeds.
+DRC_COVER_DIR := $(BUILD)/drc_cover
+DRC_COVER_FIRST ?= 1
+DRC_COVER_LAST ?= 64
+drc-seed-cover: $(GDS)
+	@test -d build/signoff/$(LEVEL)/drc || { echo "drc seed cover: run the whole sign-off of $(LEVEL) first"; exit 1; }
+	rm -rf $(DRC_COVER_DIR) && mkdir -p $(DRC_COVER_DIR)
+	$(PYTHON_EXE) scripts/drc_window_contents.py $(FINAL).def $(foreach lef,$(DRC_LEFS),--lef $(lef)) \
+	  --table $(DRC_COVER_DIR)/contents.tsv > $(DRC_COVER_DIR)/contents.txt
+	$(PYTHON_EXE) scripts/drc_seed_cover.py --config $(SIGNOFF_CONFIG) --out $(DRC_COVER_DIR)/runs \
+	  --contents $(DRC_COVER_DIR)/contents.tsv --judged build/signoff/$(LEVEL)/drc --first $(DRC_COVER_FIRST) \
+	  --last $(DRC_COVER_LAST) --parallel 8 --json $(DRC_COVER_DIR)/draws.json
+
+.PHONY: neighbour-occupancy drc-windows drc-seed-cover
 
 
 # Clocks at the macros on the sign-off's parasitics: insertion at each clock pin against the registers that
 # feed the macro, setup and hold into it, and its clock gate's enable, at SS and FF
-MACRO_CLOCKS_DIR := build/macro_clocks
+MACRO_CLOCKS_DIR := $(BUILD)/macro_clocks
 macro-clocks: $(FINAL).def
-	@for corner in SS FF; do test build/signoff/bchd/parasitics/$$corner.spef -nt $(FINAL).def \
+	@for corner in SS FF; do test build/signoff/$(LEVEL)/parasitics/$$corner.spef -nt $(FINAL).def \
 	  || { echo "macro clocks: the sign-off's $$corner.spef is missing or older than $(FINAL).def"; exit 1; }; done
 	@mkdir -p $(MACRO_CLOCKS_DIR)
 	@for corner in SS FF; do \
 	  env SETUP_TCL=$(abspath $(SETUP)) IN=$(abspath $(FINAL)) CORNER=$$corner \
-	    SPEF=$(abspath build/signoff/bchd/parasitics)/$$corner.spef SDC=$(abspath $(FUNC_SDC)) \
+	    SPEF=$(abspath build/signoff/$(LEVEL)/parasitics)/$$corner.spef SDC=$(abspath $(FUNC_SDC)) \
 	    openroad -no_init -threads 4 -exit flow/macro_clocks.tcl > $(MACRO_CLOCKS_DIR)/$$corner.log 2>&1 \
 	    || { grep -v "^read \|STA-1212" $(MACRO_CLOCKS_DIR)/$$corner.log | tail -10; exit 1; }; \
 	  grep "^macro clock:" $(MACRO_CLOCKS_DIR)/$$corner.log; \
@@ -471,34 +566,34 @@ macro-clocks: $(FINAL).def
 .PHONY: macro-clocks
 
 # Power of a whole sign-off run by category, macro, unit and cell class, from its own figures and instance table
-POWER_RUN ?= build/signoff/bchd
+POWER_RUN ?= build/signoff/$(LEVEL)
 power-breakdown:
-	@mkdir -p build/power
-	python3 scripts/power_breakdown.py $(POWER_RUN) --json build/power/breakdown.json > build/power/breakdown.txt \
-	  || { cat build/power/breakdown.txt; exit 1; }
-	@cat build/power/breakdown.txt
+	@mkdir -p $(BUILD)/power
+	python3 scripts/power_breakdown.py $(POWER_RUN) --json $(BUILD)/power/breakdown.json > $(BUILD)/power/breakdown.txt \
+	  || { cat $(BUILD)/power/breakdown.txt; exit 1; }
+	@cat $(BUILD)/power/breakdown.txt
 
 .PHONY: power-breakdown
 
 # Hand-made mutants of the refresh logic, since the sign-off's draw of mutants falls on none of its lines. Each
 # mutant runs the tests in turn until one fails; the unchanged RTL runs them all.
-REFRESH_MUTANTS_DIR := build/refresh_mutants
+REFRESH_MUTANTS_DIR := $(BUILD)/refresh_mutants
 REFRESH_MUTANTS ?= tests/cases/refresh_mutants.tsv
 REFRESH_MUTANT_RUNS := refresh:15 collisions:13 registers:11 register_reset:9 core_reset:7
-refresh-mutants: design.json $(RTL) $(REFRESH_MUTANTS) scripts/refresh_mutants.py
+refresh-mutants: $(DESIGN) $(RTL) $(REFRESH_MUTANTS) scripts/refresh_mutants.py
 	rm -rf $(REFRESH_MUTANTS_DIR)
-	python3 scripts/refresh_mutants.py files --design design.json --mutants $(REFRESH_MUTANTS) \
+	python3 scripts/refresh_mutants.py files --design $(DESIGN) --mutants $(REFRESH_MUTANTS) \
 	  --models $(MEMORY_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(REFRESH_MUTANTS_DIR)
 	$(call mutant_benches,$(REFRESH_MUTANTS_DIR),$(REFRESH_MUTANT_RUNS))
 	python3 scripts/refresh_mutants.py verdict --out $(REFRESH_MUTANTS_DIR)
 
 # Hand-made mutants of the CORRECTED_MAX logic, since the sign-off's draw of mutants falls on few of its lines
-CORRECTED_MAX_MUTANTS_DIR := build/corrected_max_mutants
+CORRECTED_MAX_MUTANTS_DIR := $(BUILD)/corrected_max_mutants
 CORRECTED_MAX_MUTANTS ?= tests/cases/corrected_max_mutants.tsv
 CORRECTED_MAX_MUTANT_RUNS := corrected_max:17 collisions:13 register_reset:9 core_reset:7 registers:11
-corrected-max-mutants: design.json $(RTL) $(CORRECTED_MAX_MUTANTS) scripts/refresh_mutants.py
+corrected-max-mutants: $(DESIGN) $(RTL) $(CORRECTED_MAX_MUTANTS) scripts/refresh_mutants.py
 	rm -rf $(CORRECTED_MAX_MUTANTS_DIR)
-	python3 scripts/refresh_mutants.py files --design design.json --mutants $(CORRECTED_MAX_MUTANTS) \
+	python3 scripts/refresh_mutants.py files --design $(DESIGN) --mutants $(CORRECTED_MAX_MUTANTS) \
 	  --models $(MEMORY_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(CORRECTED_MAX_MUTANTS_DIR)
 	$(call mutant_benches,$(CORRECTED_MAX_MUTANTS_DIR),$(CORRECTED_MAX_MUTANT_RUNS))
 	python3 scripts/refresh_mutants.py verdict --out $(CORRECTED_MAX_MUTANTS_DIR)
@@ -508,7 +603,7 @@ corrected-max-mutants: design.json $(RTL) $(CORRECTED_MAX_MUTANTS) scripts/refre
 # Hand-off views, their check at a top, and the hand-off folder of the routed layout
 HANDOFF_LAYOUT := $(FINAL)
 HANDOFF_GDS := $(GDS)
-HANDOFF_CONFIG := bchd
+HANDOFF_CONFIG := $(LEVEL)
 HANDOFF_RC_DIR := $(RC_DIR)
 HANDOFF_SPARES := $(SPARES_DIR)/final/spares.csv
 $(HANDOFF_SPARES): $(FINAL).def $(PLACED)_spares.tsv scripts/spares.py
@@ -529,5 +624,6 @@ $(HANDOFF_ABSTRACT): $(RELEASE_2_1_VIEWS)/bchd.lef $(VIEWS_DIR)/views.sha256
 	cmp $(RELEASE_2_1_VIEWS)/bchd.lef $(VIEWS_DIR)/bchd.lef
 	echo "bchd.lef equals release 2.1's, sha256 $$(sha256sum < $(VIEWS_DIR)/bchd.lef | cut -c1-64)" > $@
 	cat $@
-HANDOFF_ECO := $(HANDOFF_ABSTRACT)
+# The derivative has an outline of its own, so only bchd's abstract is held to release 2.1's
+HANDOFF_ECO := $(if $(filter bchd,$(LEVEL)),$(HANDOFF_ABSTRACT))
 include flow/handoff.mk

@@ -67,7 +67,7 @@ foreach inst [concat $slots $list_memory] {
   set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Outline of release 1.2, on whole rows and sites
+# Outline of the level, on whole rows and sites
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_object [$lib findSite $site]
@@ -192,13 +192,13 @@ unit_region middle [list [list $west_x1 $upper_y0 $east_x0 $core_y1]] $middle_un
 unit_region east [list [list $east_x0 $core_y0 $core_x1 $core_y1]] $east_units
 puts [format "floorplan: regions west to %.1f um, middle to %.1f um, east from there" $west_x1 $east_x0]
 
-# Pins of release 1.2, shape for shape
+# Pins of the level's list, shape for shape
 source $pins_file
 foreach entry $release_pins {
   lassign $entry name layer_name box status
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
-    error "pin $name of release 1.2 is not a port of the netlist"
+    error "pin $name of the pin list is not a port of the netlist"
   }
   set pin [odb::dbBPin_create $bterm]
   lassign [lmap value $box { expr {int(round($value * $dbu))} }] x0 y0 x1 y1
@@ -208,10 +208,10 @@ foreach entry $release_pins {
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
-    error "port [$bterm getName] has no pin of release 1.2"
+    error "port [$bterm getName] has no pin in the pin list"
   }
 }
-puts "floorplan: [llength $release_pins] pins of release 1.2"
+puts "floorplan: [llength $release_pins] pins of [file tail $pins_file]"
 
 # Taps. Row pieces narrower than the limit are dropped, as they would hold no tap.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \

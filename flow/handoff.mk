@@ -6,7 +6,7 @@ VIEW_CORNERS := SS TT FF
 CHECK_CORNERS := SS FF
 VIEW_WORK = $(VIEWS_DIR)/work
 CHECK_VIEWS_DIR = $(VIEWS_DIR)/check
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 # Checksums of the views' inputs, kept with the main flow's unless a build elsewhere names its own folder
 VIEWS_STAMPS ?= $(STAMPS)
 

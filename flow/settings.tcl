@@ -1,30 +1,23 @@
-# Layout settings for bchd, read by the stage scripts and the layout check
+# Layout settings shared by both levels, read by the stage scripts and the layout check. What differs between
+# the levels (outline, regions, pins, spare tiles, M9 pitch, build folder) is in flow/levels/, one file a level.
+set flow_dir [file dirname [file normalize [info script]]]
+set flow_level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bchd"}]
+source [file join $flow_dir levels $flow_level.tcl]
 
-# Floorplan. The outline is release 1.2's, 417 rows by 3,128 sites, so that the controller takes the new
-# abstract unchanged; the utilization and aspect are what the floorplan check holds it to.
+# Floorplan. The utilization and aspect are what the floorplan check holds the outline to.
 set core_utilization 0.56
 set core_aspect 1.5
-set core_rows 417
-set core_sites 3128
 set channel_width 4.0
 set narrow_gap 14.0
 set mouth_depth 6.0
 set tap_distance 25
 
-# Unit regions, west to east
-set west_units {u_ingest u_erasure_locator u_key_equation}
-set middle_units {u_syndrome u_regs}
-set east_units {u_chien}
-set region_density 0.62
-
-# Pins, as release 1.2 placed them
+# Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set pins_file [file join [file dirname [file normalize [info script]]] pins.tcl]
+set pins_file [file join $flow_dir $pins_file]
 
 # Power grid
-set m9_width 1.2
-set m9_pitch 6.0
 set m8_width 0.3
 set m8_pitch_rows 26
 set supply_pin_layer M9
@@ -53,7 +46,6 @@ set place_density 0.62
 
 # Spare clusters: whole tiles over the core, four clusters in a tile with register or slot control cells,
 # centres clear of the SRAMs
-set spare_tiles {14 9}
 set spare_dense_units {u_regs {1 0.0} u_slot_buffer {10 0.0}}
 set spare_register_unit u_regs
 set spare_clearance 4.0
@@ -112,7 +104,6 @@ proc read_layer_rc {} {
 # over capacity of the gcells under its guides, by layer, and by its pin count and span, with the values that
 # scripts/usage_correction.py fitted on an earlier routed layout. The routed neighbours that the estimate
 # cannot know follow that usage (Spearman 0.79 on run 16).
-set flow_dir [file dirname [file normalize [info script]]]
 set usage_correction [file join $flow_dir technology usage_correction.csv]
 
 # Usage and capacity of the gcells under each guide, summed by net and layer

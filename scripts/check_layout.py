@@ -246,12 +246,14 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--scan-def", required=True, help="DEF after the scan swap, before any repair")
     parser.add_argument("--setup", required=True, help="setup.json of the technology set-up")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", required=True, nargs="+", help="flow settings and the level's (Tcl)")
     parser.add_argument("--chains", required=True, help="scan chain list")
     arguments = parser.parse_args()
 
     setup = json.load(open(arguments.setup))
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     cells = lef_cells(setup["cell_lefs"] + setup["macro_lefs"])
     design = Def(arguments.placed)
     floorplan = Def(arguments.scan_def)
