@@ -1,17 +1,8 @@
-# What the sign-off configuration of bchd takes from the implementation flow
+# What the sign-off configurations of both levels take from the implementation flow
 
 # The controller divides s_axil_aclk from clk, with rising edges aligned at the block's pins, so the two
 # clocks keep a fixed phase and their paths are timed.
 related_clocks = [["clk", "s_axil_aclk"]]
-
-# The final layout is the routed one after its last repairs; -D layout= names another for a partial run.
-[vars]
-layout = "build/layout/8_repair"
-
-[files]
-synth = "build/synth/bchd.v"
-def = "$layout.def"
-gds = "$layout.gds"
 
 # The workload run of the testbench gives the activity. The supplies are fed over the block's M9 pins,
 # which is where the controller's grid meets them.
