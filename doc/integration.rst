@@ -1,10 +1,12 @@
 Luoyang-BCHD integration notes
 ==============================
 
-The controller places four copies of ``bchd``, one for each NAND channel, as hard blocks. These notes give what
-the top needs from each copy: outline, pins, supplies, clocks, resets, budgets, scan, spare cells and power, and
-the items still open. They describe release 3.0, a new base layout on release 2.1's outline and pins, in which
-``CORRECTED_MAX`` is part of the RTL and each SRAM is clocked only when it is accessed. The views come from
+The controller places four copies of ``bchd``, one for each NAND channel, as hard blocks, and its faster part
+places four copies of the ten-lane derivative ``bchd_lanes10`` instead. These notes give what the top needs from
+each copy: outline, pins, supplies, clocks, resets, budgets, scan, spare cells and power, and the items still
+open. The sections below describe ``bchd`` at release 3.0, a new base layout on release 2.1's outline and pins,
+in which ``CORRECTED_MAX`` is part of the RTL and each SRAM is clocked only when it is accessed. Release 4.0
+leaves ``bchd`` as it is, and section The ten-lane derivative gives what differs for ``bchd_lanes10``. The views come from
 ``make handoff`` (see the README), and the figures from the sign-off of run 47 in the run table, unless a line
 names another run. Ports, streams and registers are in the Luoyang-BCHD interface, and the budgets and their
 derivation in the Luoyang-BCHD specification.
@@ -26,6 +28,63 @@ row above each macro's clock pin, at the mouths of the slot bank's channels, and
 tree like the memory clock buffers they replace. ``test_mode`` still reaches only the SRAMs' enables, not the
 gates, so the interface's rules for it stand. In shift, ``scan_en`` opens every gate, and the SRAMs are clocked
 with their enables low and keep their contents, as before.
+
+The ten-lane derivative
+-----------------------
+
+``bchd_lanes10`` is the same RTL built with ``BCHD_LANES`` set to 10, so it decodes a codeword every 853 cycles
+of the same 850 MHz clock instead of 1,066, for a 1,000 MT/s channel. Its ports, register map, clocks, resets,
+modes, port budgets, test protocol and the order of the pins along each edge are ``bchd``'s. ``CONFIG`` reads
+0x0002E90A, LANES = 10 in bits 7:0, so software can tell the parts apart. The outline is larger, because the
+Chien search and syndrome bank grow, and every pin has moved along its edge. The figures come from the
+derivative's sign-off of run 49 in the run table, which run 50 repeated with the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``bchd``
+     - ``bchd_lanes10``
+   * - Die
+     - 171.072 x 114.75 um (19,630.5 um2)
+     - 173.88 x 116.64 um (20,281.4 um2)
+   * - Core, four rows (1.08 um) inside the die
+     - 168.912 x 112.59 um
+     - 171.72 x 114.48 um
+   * - Pins
+     - release 2.1's
+     - ``bchd``'s on the same edges and layers and in the same order, each moved along its edge in
+       proportion to the edge's length and onto its track
+   * - ``clk`` and ``s_axil_aclk`` on the north edge
+     - x = 85.548 and 93.516 um
+     - x = 86.940 and 94.908 um
+   * - M9 supply pins in R0, 1.2 um wide
+     - ``VSS`` at x = 2.58 + 6k um, ``VDD`` at 5.58 + 6k um, 28 each
+     - the same centres, 29 ``VSS`` and 28 ``VDD``, from y = 1.04 um to 115.6 um
+   * - M9 supply pins under MY
+     - ``VSS`` at x = 0.492 + 6k um and ``VDD`` at 3.492 + 6k um from the copy's origin
+     - ``VSS`` at x = 3.30 + 6k um and ``VDD`` at 0.30 + 6k um from the copy's origin
+   * - Static IR drop of the block, ``VDD`` and ``VSS``
+     - 0.38% and 0.43%
+     - 0.33% and 0.39%
+   * - Power on the sustained workload at TT
+     - 33.4 mW
+     - 35.8 mW (cells 20.3 mW, SRAMs 15.5 mW of which 12.5 mW fixed by the specification)
+   * - Mean clock arrival at the port registers, ``clk`` and ``s_axil_aclk``, SS, TT and FF
+     - 175.8 and 168.4, 131.6 and 123.6, 107.7 and 97.9 ps
+     - 183.0 and 179.2, 135.4 and 131.8, 109.8 and 104.3 ps
+   * - Scan chains
+     - 0 to 5 of 1,146 flops, 6 of 1,143, 7 of 274 on ``s_axil_aclk``
+     - 0 to 6 of 1,151 flops, 7 of 274 on ``s_axil_aclk``
+   * - Spare clusters
+     - 137 (2,192 cells)
+     - 136 (2,176 cells)
+
+The block's share of the specification's 2% of static IR drop is at most 0.5% on each rail for the
+derivative, so the controller's grid may drop 1.5% up to the block's M9 pins. The derivative's grid has the
+same straps and pitch as ``bchd``'s, but a mirrored copy puts them at other distances from its origin, since
+the die is wider, so a top must lay its M9 straps over each part by that part's figures.
 
 Outline and placement
 ---------------------
@@ -192,8 +251,13 @@ Open items
        should time hold flat, or at least keep its pin skew within the 20 ps that the block was signed off with.
    * - SRAM views
      - Typical-only views: SRAM timing and power are estimates, as above.
+   * - Derivative's timing model
+     - At a top of four copies, ``bchd_lanes10``'s model gives ``scan_in[7]`` 5.75 ps more setup slack at SS than
+       flat timing, against the view check's 5.0 ps (run 51). The port has about 1,120 ps of slack in the
+       functional mode, and every other port is within 4.98 ps, but the derivative's hand-off folder was not
+       written and the miss stands open.
    * - DRC
-     - The sign-off's DRC judges sampled windows of the die. Thirty-six draws on release 3.0's layout judged
-       204 of the 216 windows, every one that holds cells, with no judged marker. The other twelve hold only
-       signal wires over the slot SRAMs on the south edge and have not been judged, so the top's full-chip DRC
-       is the first to see them.
+     - The sign-off's DRC judges sampled windows of the die. In run 50, fifteen draws on ``bchd``'s layout judged
+       199 of the 216 windows and thirteen on the derivative's judged 191, every one that holds cells, with no
+       judged marker. The others hold only signal wires over the slot SRAMs on the south edge and have not been
+       judged, so the top's full-chip DRC is the first to see them.

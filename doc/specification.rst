@@ -1300,7 +1300,7 @@ netlists with 1,066 cycles a codeword, coverage is 100% of lines and branches, t
 bars, and the final netlist is equivalent to the RTL. The unit bench of the gated wrappers, the reset-edge
 bench and the hand-made mutants of the gate came after it and changed no RTL.
 
-Release 4.0 freezes the RTL for both levels at commit ``25069ad``, which takes the top's default LANES from the
+Release 4.0 freezes the RTL for both levels at commit ``2a96d57``, which takes the top's default LANES from the
 define ``BCHD_LANES`` (design review row D1). It is the only RTL change of the release: the derivative's first
 placement needed no timing fix in the RTL, and its first routed layout met the power goal without the register
 clock gates (section Release 4.0: the ten-lane derivative bchd_lanes10). ``bchd``'s synthesized netlist is

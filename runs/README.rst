@@ -500,3 +500,33 @@ physical tracks (record of runs 11 to 15).
      - not run
      - 8,872
      - run13
+   * - 49
+     - ``bchd_lanes10``, RTL frozen at 2a96d57
+     - whole sign-off: all but the new level's record pass, 35.79 mW
+     - +47.8
+     - 0
+     - +14.3
+     - 0 short
+     - 0
+     - 9,387
+     - run14
+   * - 50
+     - both levels, commit 5241893
+     - clean make signoff: SIGNOFF PASS at both levels, every DRC window with cells judged, RC missed
+     - +51.8 / +47.8
+     - 0
+     - +12.0 / +14.3
+     - 0 short
+     - 0
+     - 8,872 / 9,387
+     - run14
+   * - 51
+     - same, in run 50's clone
+     - hand-off of both levels and release checks: SIGNOFF PASS at both, the derivative's view check misses on scan_in[7]
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8,872 / 9,387
+     - run14
