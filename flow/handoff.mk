@@ -27,7 +27,8 @@ STAMPS := $(flow_stamps)
 
 # Views, all written by OpenROAD from the routed DEF: the abstract, netlist and OpenRCX parasitics in one
 # session, then the resolved constraints of each mode and the timing models, one corner a session. The
-# models read the functional constraints without the port loads, which the model writer would count twice.
+# models read the functional constraints without the port loads, which the model writer would count twice,
+# and the delays of the input ports' own wires from a session of the same corner without port drivers.
 $(VIEWS_DIR)/views.sha256: $(VIEWS_STAMPS)/views.sum
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEW_WORK)
 	cp $(HANDOFF_GDS) $(VIEWS_DIR)/bchd.gds
@@ -36,7 +37,10 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_STAMPS)/views.sum
 	  $(call session,flow/views.tcl,$(VIEW_WORK)/$(mode)_$(corner).log,$(view_variables) STEP=constraints \
 	    CORNER=$(corner) MODE=$(mode) SDC=$(abspath $(if $(filter func,$(mode)),$(FUNC_SDC),$(SHIFT_SDC))))$(newline)))
 	grep -v "^set_load" $(FUNC_SDC) > $(VIEW_WORK)/bchd_model.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(call session,flow/views.tcl,$(VIEW_WORK)/model_$(corner).log,$(view_variables) \
+	grep -v "^set_driving_cell" $(VIEW_WORK)/bchd_model.sdc > $(VIEW_WORK)/bchd_wires.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call session,flow/views.tcl,$(VIEW_WORK)/wires_$(corner).log,$(view_variables) \
+	  STEP=wires CORNER=$(corner) SDC=$(abspath $(VIEW_WORK)/bchd_wires.sdc))$(newline)\
+	  $(call session,flow/views.tcl,$(VIEW_WORK)/model_$(corner).log,$(view_variables) \
 	  STEP=model CORNER=$(corner) SDC=$(abspath $(VIEW_WORK)/bchd_model.sdc))$(newline))
 	rm -f $(VIEW_WORK)/*.sdf
 	cd $(VIEWS_DIR) && sha256sum bchd.* bchd_* > views.sha256

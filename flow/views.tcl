@@ -106,8 +106,20 @@ if {$step eq "layout"} {
   read_sdc $::env(SDC)
 
   # The model writer sets the derates aside, and takes a port's driver into every arc. So every delay is
-  # written out, derated here as the timer would derate it, and read back, with the ports' own wires at
-  # zero: the drivers then set the slews at the pins but add no delay.
+  # written out, derated here as the timer would derate it, and read back. An input port's net then keeps
+  # only its wire's own delay, from the session with ideal drivers, since the top adds its driver's delay
+  # into the pin's capacitance. The drivers still set the slews at the pins. A clock port's net gets no
+  # delay, because a top gives the clock's arrival at the loads of that net.
+  set wires {}
+  set channel [open $work/wires_$corner.sdf]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*\(INTERCONNECT (\S+) (\S+) (\([-0-9.:]+\) \([-0-9.:]+\))\)$} $line -> from to delays] &&
+        [string first / $from] < 0} {
+      dict set wires "$from $to" $delays
+    }
+  }
+  close $channel
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
   write_sdc -no_timestamp -digits 6 $work/model_$corner.sdc
   set factors {}
   set channel [open $work/model_$corner.sdc]
@@ -144,9 +156,16 @@ if {$step eq "layout"} {
     } elseif {[regexp {^(\s*)\(COND (.*)$} $line -> indent condition]} {
       # The reader misses some conditions that hold blanks, which then keep the unconditional delay.
       set line "${indent}(COND [string map {{ } {}} $condition]"
-    } elseif {[regexp {^(\s*)\(INTERCONNECT (\S+) (\S+) } $line -> indent from to] && [string first / $from] < 0} {
-      set line "${indent}(INTERCONNECT $from $to (0::0) (0::0))"
     } elseif {[regexp {^\s*\((IOPATH|INTERCONNECT) } $line]} {
+      if {[regexp {^(\s*)\(INTERCONNECT (\S+) (\S+) } $line -> indent from to] && [string first / $from] < 0} {
+        if {$from in $clock_ports} {
+          set line "${indent}(INTERCONNECT $from $to (0::0) (0::0))"
+        } elseif {[dict exists $wires "$from $to"]} {
+          set line "${indent}(INTERCONNECT $from $to [dict get $wires "$from $to"])"
+        } else {
+          error "no wire delay from $from to $to in $work/wires_$corner.sdf"
+        }
+      }
       lassign $scale early late
       set edited ""
       set start 0
@@ -212,6 +231,13 @@ if {$step eq "layout"} {
   close $input
   close $output
 
+} elseif {$step eq "wires"} {
+  # Port nets with ideal drivers, read from constraints without port drivers
+  read_spef $views/bchd_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  write_sdf -digits 4 -no_timestamp $work/wires_$corner.sdf
+
 } elseif {$step eq "constraints"} {
   # Every value resolved at this corner. The reference pins of the port delays are the registers nearest
   # the mean clock arrival here, as sign-off picks them at this corner.
@@ -229,5 +255,5 @@ if {$step eq "layout"} {
   file delete $views/bchd_${mode}_$corner.sdc.raw
 
 } else {
-  error "STEP must be layout, model or constraints, not $step"
+  error "STEP must be layout, wires, model or constraints, not $step"
 }
