@@ -85,8 +85,9 @@ S_j <- S_j alpha^(j LANES) + sum over lanes l of r_l alpha^(j (LANES - 1 - l)), 
 reader moves on to the next landed slot before the current codeword ends, so codewords follow each other with
 no idle cycle. When a codeword starts, the erasure locator reads its erasure list, turns each stream index s
 into X = alpha^(8527 - s) and X^-1 = alpha^(s - 8527) in a three-stage pipeline, and multiplies (1 + X x) into
-Gamma(x) with 16 multipliers, one erasure a cycle. It finishes within f + 7 cycles, far inside the 1,066 cycles
-of the syndromes. The final syndromes and the locator's result wait together at the front until the key
+Gamma(x) with 16 multipliers, one erasure a cycle. Its table keeps X^-1 and s of erasure e in entry e for the
+key equation and the Chien search. Every start clears the table, so that entries f to 15 hold zero. It finishes
+within f + 7 cycles, far inside the 1,066 cycles of the syndromes. The final syndromes and the locator's result wait together at the front until the key
 equation loads them.
 
 **Key equation.** The key-equation unit runs the algorithm of the next section on a fixed schedule of 744
