@@ -1,4 +1,5 @@
-# Unit proofs and unit testbenches of the mutants that survived the sign-off draw --seed 1
+# Unit proofs and unit testbenches of the mutants that survived the sign-off draws: bchd's draw --seed 1, and
+# the derivative's draw, whose mutant 30 lies in the erasure locator that both levels share
 
 FLOW_HOME ?= /opt/orfs/flow
 MUTANT_DIR ?= $(BUILD)/mutant_proofs
@@ -11,7 +12,7 @@ MUTANT_CELLS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nld
 MUTANT_CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Survivors, each with its patch in tools/mutant_proofs/, its unit, the unit's files and the bench that kills it
-MUTANTS := draw1_mutant07 draw1_mutant15
+MUTANTS := draw1_mutant07 draw1_mutant15 lanes10_mutant30
 
 draw1_mutant07_unit := bchd_chien
 draw1_mutant07_rtl := rtl/bchd_pkg.sv rtl/bchd_clock_gate.sv rtl/bchd_chien.sv
@@ -20,6 +21,10 @@ draw1_mutant07_bench := tests/unit/bchd_chien_stall_tb.sv
 draw1_mutant15_unit := bchd_key_equation
 draw1_mutant15_rtl := rtl/bchd_pkg.sv rtl/bchd_gf_mul.sv rtl/bchd_clock_gate.sv rtl/bchd_key_equation.sv
 draw1_mutant15_bench := tests/unit/bchd_key_equation_forney_tb.sv
+
+lanes10_mutant30_unit := bchd_erasure_locator
+lanes10_mutant30_rtl := rtl/bchd_pkg.sv rtl/bchd_gf_mul.sv rtl/bchd_erasure_locator.sv
+lanes10_mutant30_bench := tests/unit/bchd_erasure_locator_tb.sv
 
 # Proof of one mutant: the released unit against the patched one, from a reset and with every input free. Both
 # are written as the synthesis reference, so they share register names, and the patched one is then lowered to
