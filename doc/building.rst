@@ -82,7 +82,8 @@ Each runs on the level that ``LEVEL`` names.
    * - ``rc-factors``, ``rc-versions``, ``usage-correction-fit``
      - where the layer RC estimate departs from OpenRCX, and the usage correction fitted on the current layout
    * - ``mutant-proofs``, ``mutant-unit-tests``
-     - the unit proofs of mutants 7 and 15 of ``bchd``'s first draw and the unit testbenches that kill them
+     - the unit proofs of mutants 7 and 15 of ``bchd``'s first draw and mutant 30 of the derivative's draw, and
+       the unit testbenches that kill them
    * - ``refresh-mutants``, ``corrected-max-mutants``, ``unit-benches``, ``gate-mutants``, ``padded-mutants``
      - the hand-made mutants of the refresh, ``CORRECTED_MAX`` and padded-lane logic against their benches, the
        unit bench of the gated SRAM wrappers, and the clock-gate mutants against it
@@ -105,13 +106,18 @@ of the gated SRAM wrappers and its clock-gate mutants, and for each level three 
 run`` (``--only lock,design,bench``, ``--only coverage`` and ``--only mutants``, each with its own ``--out``)
 and the flow from synthesis through placement with its constraint, supply, floorplan and scan checks, the
 equivalence proof of the placed netlist, ``signoff run --early`` on the placed DEF and the own checks on the
-placed layout. The unit testbenches of mutants 7 and 15 run in ``bchd``'s flow part. The reset-edge bench runs
+placed layout. The unit testbenches of mutants 7, 15 and 30 run in ``bchd``'s flow part, since the units they
+test are the same at both levels. The reset-edge bench runs
 in the coverage and mutant checks of both levels and the padded-lane bench in the derivative's, as extra
 benches of the sign-off configurations.
 
-On a clean clone of commit ``5241893`` with an empty HOME, ``.ci/run`` passed in 14.8 minutes, beside the
-release build of run 50 on the same machine, and in 10.5 minutes alone on commit ``2129e02``, within the
-20-minute aim. The parts took, beside run 50:
+On a clean clone of commit ``8c6d99d`` with an empty HOME, ``.ci/run`` passed in 28.6 minutes, beside the
+release build of run 53 on a new machine, against the 20-minute aim. On the machine of the earlier runs it had
+passed in 14.8 minutes beside run 50's build and in 10.5 minutes alone (commit ``2129e02``). Nothing in the test
+command grew since then but the unit testbench of mutant 30, which takes under a second: every part took 1.7 to
+1.9 times as long on the new machine beside run 53's build, at a load average of about 21 on 15 cores. A second
+run alone on that machine was stopped unfinished to give run 53 the cores, so the aim is not
+shown on it. The parts took, beside run 53:
 
 .. list-table::
    :header-rows: 1
@@ -121,18 +127,18 @@ release build of run 50 on the same machine, and in 10.5 minutes alone on commit
      - ``bchd``
      - ``bchd_lanes10``
    * - Mutants (``--only mutants``)
-     - 847 s
-     - 888 s
+     - 1,629 s
+     - 1,710 s
    * - Coverage
-     - 203 s
-     - 208 s
+     - 355 s
+     - 360 s
    * - Lock, design, bench
-     - 187 s
-     - 189 s
+     - 319 s
+     - 316 s
    * - Flow through placement and its checks (synthesis, placement, flow checks and picture, equivalence,
        early sign-off, own checks)
-     - 224 s (18, 57, 21, 27, 88, 13), and the unit tests of mutants 7 and 15 under a second
-     - 232 s (19, 68, 23, 24, 87, 11)
+     - 404 s (25, 99, 35, 39, 179, 27), and the unit tests of mutants 7, 15 and 30 in a second
+     - 420 s (28, 127, 31, 43, 167, 24)
    * - Model tests, unit bench and clock-gate mutants
-     - 49 s
+     - 85 s
      -

@@ -37,7 +37,7 @@ of the same 850 MHz clock instead of 1,066, for a 1,000 MT/s channel. Its ports,
 modes, port budgets, test protocol and the order of the pins along each edge are ``bchd``'s. ``CONFIG`` reads
 0x0002E90A, LANES = 10 in bits 7:0, so software can tell the parts apart. The outline is larger, because the
 Chien search and syndrome bank grow, and every pin has moved along its edge. The figures come from the
-derivative's sign-off of run 49 in the run table, which run 50 repeated with the same figures.
+derivative's sign-off of run 49 in the run table, which runs 50, 52 and 53 repeated with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -251,13 +251,14 @@ Open items
        should time hold flat, or at least keep its pin skew within the 20 ps that the block was signed off with.
    * - SRAM views
      - Typical-only views: SRAM timing and power are estimates, as above.
-   * - Derivative's timing model
-     - At a top of four copies, ``bchd_lanes10``'s model gives ``scan_in[7]`` 5.75 ps more setup slack at SS than
-       flat timing, against the view check's 5.0 ps (run 51). The port has about 1,120 ps of slack in the
-       functional mode, and every other port is within 4.98 ps, but the derivative's hand-off folder was not
-       written and the miss stands open.
+   * - Timing models' input wires
+     - Up to release 3.0 the models left out the delay of each input port's own wire inside the block, up to 0.5 ps
+       at ``bchd`` at SS. The derivative's ``scan_in[7]`` reaches its first buffer over 7.1 fF of wire, and its
+       model gave it 5.75 ps more setup slack at SS than flat timing at a top of four copies (run 51). From release
+       4.0 the models keep those wire delays, and every port of both levels is within 2.23 ps of flat timing at SS
+       and FF (run 53). A top that took release 3.0's models should take the new ones.
    * - DRC
      - The sign-off's DRC judges sampled windows of the die. In run 50, fifteen draws on ``bchd``'s layout judged
        199 of the 216 windows and thirteen on the derivative's judged 191, every one that holds cells, with no
-       judged marker. The others hold only signal wires over the slot SRAMs on the south edge and have not been
-       judged, so the top's full-chip DRC is the first to see them.
+       judged marker, and runs 52 and 53 repeated it. The others hold only signal wires over the slot SRAMs on
+       the south edge and have not been judged, so the top's full-chip DRC is the first to see them.

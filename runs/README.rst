@@ -511,7 +511,7 @@ physical tracks (record of runs 11 to 15).
      - 9,387
      - run14
    * - 50
-     - both levels, commit 5241893
+     - both levels, an earlier commit of release 4.0
      - clean make signoff: SIGNOFF PASS at both levels, every DRC window with cells judged, RC missed
      - +51.8 / +47.8
      - 0
@@ -528,5 +528,25 @@ physical tracks (record of runs 11 to 15).
      - not run
      - not run
      - not run
+     - 8,872 / 9,387
+     - run14
+   * - 52
+     - both levels, commit 169855a
+     - clean make signoff: run 50's figures and final DEFs
+     - +51.8 / +47.8
+     - 0
+     - +12.0 / +14.3
+     - 0 short
+     - 0
+     - 8,872 / 9,387
+     - run14
+   * - 53
+     - both levels, commit 8c6d99d, on a new machine
+     - clean make signoff, hand-off of both levels and release checks: SIGNOFF PASS at both, both view checks pass
+     - +51.8 / +47.8
+     - 0
+     - +12.0 / +14.3
+     - 0 short
+     - 0
      - 8,872 / 9,387
      - run14

@@ -1,4 +1,4 @@
-Runs 49 to 51: release 4.0, the ten-lane derivative
+Runs 49 to 53: release 4.0, the ten-lane derivative
 ====================================================
 
 Release 4.0 adds ``bchd_lanes10``, the block at LANES = 10 for a 1,000 MT/s channel, as a second level built by
@@ -7,7 +7,11 @@ the same flow from per-level settings, and keeps ``bchd`` as released at 3.0. Th
 byte release 3.0's (sha256 ``c242bfc97f45...``), its flow gives release 3.0's final DEF (sha256
 ``a56a3cfec9e2...``), and its final netlist is proved equal to the changed RTL. Run 49 is the derivative's first
 layout and whole sign-off in the main checkout, run 50 one ``make signoff`` of both levels from a clean clone
-into an empty build folder, and run 51 the hand-off and release checks in that clone.
+into an empty build folder, and run 51 the hand-off and release checks in that clone. Runs 50 and 51 were made
+from an earlier commit of this release that the repository's history does not hold, so run 52 repeats run 50
+from a clean clone of commit ``169855a``. Run 53 is one ``make signoff`` of commit ``8c6d99d``, which holds the
+fix of the view check's miss of run 51, from a clean clone into an empty build folder on a new machine, and then
+the hand-off of both levels and the release checks in that clone.
 
 Size and outline
 ----------------
@@ -186,15 +190,16 @@ new level yet, in 18.5 minutes:
      cell_area_um2=9387.1 wire_length_um=5.6196e+05 power_mw=35.788 period_ns=1.176 setup_slack_ns=0.047753
      hold_slack_ns=0.014347 timed_endpoints=34311 exceptions=4 excepted_endpoints=0
 
-The frozen check found no change of ports or pin order against release 3.0's final DEF. IR drop is 0.33% on
-``VDD`` and 0.39% on ``VSS``, inside the 0.5% a rail that the plan gives the block. Coverage is 100% of lines
-and branches, with the padded-lane bench among the extra benches. The drawn mutants gave 29 of 30 and 20 of 20.
-The survivor, mutant 30 of the draw, sets bit 11 of the value that the erasure table clears its entries to.
-Every use of an entry in the key equation is masked by the entry's index against the erasure count
-(``zero_erasure`` and ``forney_failure``), and the entries below the count are written before they are read, so
-we found no input that could show it. The sign-off's proof did not decide it in its time, and no test of ours
-kills it; it stays a listed survivor. ``signoff run --only bench,size,placement,routing,power,slack,exceptions,
-constrained --record`` on the same layout then wrote the level's figures into ``runs/signoff.csv``.
+The frozen check found no change of ports or pin order against release 3.0's final DEF. IR drop is 0.33% on ``VDD``
+and 0.39% on ``VSS``, inside the 0.5% a rail that the plan gives the block. Coverage is 100% of lines and branches,
+with the padded-lane bench among the extra benches. The drawn mutants gave 29 of 30 and 20 of 20. The survivor,
+mutant 30 of the draw, sets bit 11 of the value that the erasure table clears its entries to. Every use of an entry
+in the key equation is masked by the entry's index against the erasure count (``zero_erasure`` and
+``forney_failure``), and the entries below the count are written before they are read, so no input was found that
+could show it, and the sign-off's proof did not decide it in its time. A unit testbench of the erasure locator,
+written later in the release, kills it (section Mutant 30). Then
+``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained --record`` on the same layout
+wrote the level's figures into ``runs/signoff.csv``.
 
 The own checks passed on the routed netlist and DEF: scan shift through all eight chains with all nine
 memories' 2,112 words kept (and 19 words of slot SRAM 0 changed on the damaged netlist), the four-state reset
@@ -214,10 +219,10 @@ each level, on the layout they were chosen on.
 Run 50: the release build
 -------------------------
 
-``make signoff`` of commit ``5241893`` from a clean clone into an empty build folder ran from start to end with
-no step run by hand, in 2 hours 6 minutes. It rebuilt release 2.1's final DEF to its sha256 with its bench, and release
-3.0's final DEF to its sha256, and built both levels' layouts: ``bchd``'s final DEF is release 3.0's
-(``a56a3cfec9e2...``) and the derivative's is run 49's (``4182286266d3...``). Both whole sign-offs passed:
+``make signoff`` from a clean clone into an empty build folder ran from start to end with no step run by hand, in 2
+hours 6 minutes. It rebuilt release 2.1's final DEF to its sha256 with its bench, and release 3.0's final DEF to
+its sha256, and built both levels' layouts: ``bchd``'s final DEF is release 3.0's (``a56a3cfec9e2...``) and the
+derivative's is run 49's (``4182286266d3...``). Both whole sign-offs passed:
 
 .. code-block:: text
 
@@ -275,9 +280,131 @@ port:
 ``scan_in[7]``, the register chain's input, is timed in the functional mode against ``s_axil_aclk`` with 40%
 of its period as external delay, and has about 1,120 ps of setup slack. The timing model gives it 5.75 ps more
 at SS than the flat timing, in all four copies and both edges, so the model is optimistic there by 0.75 ps more
-than the check allows. Every other port of the 3,168 checks a corner is within 4.98 ps. We did not find the
-cause in this release, so ``make LEVEL=bchd_lanes10 handoff`` stops at the view check and the derivative's
-hand-off folder was not written. The miss stands in ``signoff/pending``.
+than the check allows. Every other port of the 3,168 checks a corner is within 4.98 ps. The cause was not
+found in run 51, so ``make LEVEL=bchd_lanes10 handoff`` stopped at the view check and the derivative's hand-off
+folder was not written then. The miss stood in ``signoff/pending`` until run 53, and the next section gives its
+cause and fix.
+
+The view check's miss
+---------------------
+
+The model session writes each corner's delays into an SDF, derates them and reads them back before the model writer
+runs. It set every port net's delay to zero there, so that the port driver's delay, which the model writer would
+otherwise fold into every arc, stayed out of the model. That also dropped the delay of the wire itself.
+``scan_in[7]`` of the derivative reaches its first buffer over 7.08 fF of wire, and a session of the same corner
+without port drivers gives that wire 4.89 ps at SS, 5.1 ps with the late derate, against 0.54 ps for ``bchd``'s
+longest input wire. The model session now takes each input port's wire delay from such a session, one a corner, and
+keeps the clock ports at zero, because a top gives the clock's arrival at the loads of the clock port's net.
+
+.. list-table:: Largest difference between the model at a top of four copies and flat timing, ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - Run 51
+     - Run 53
+     - Bar
+   * - ``bchd_lanes10``, ``scan_in[7]``, setup at SS / FF
+     - +5.75 / +4.98
+     - +0.62 / -0.35
+     - 5.0
+   * - ``bchd_lanes10``, ``scan_in[7]``, hold at SS / FF
+     - -3.63 / -3.71
+     - +0.98 / +0.95
+     - 5.0
+   * - ``bchd_lanes10``, any port
+     - 5.75
+     - 2.23
+     - 5.0
+   * - ``bchd``, any port
+     - 2.12
+     - 2.12
+     - 5.0
+
+Mutant 30
+---------
+
+The survivor of run 49 sets bit 11 of the value to which a start clears entry 5 of the erasure table's X^-1
+(``inverse_entry[5]``). Entries below the erasure count are written before the key equation reads them, and
+every entry from the count up is masked, so no output of the block changes. The specification now says that a
+start clears the table, so that entries f to 15 hold zero, and ``tests/unit/bchd_erasure_locator_tb.sv`` checks
+Gamma and all 16 entries of X^-1 and s against values that it computes from the stream indices, over 233
+codewords with f from 0 to 16 in every slot and runs of few erasures right after 16. ``make
+mutant-proof-lanes10_mutant30`` found the unit and its mutant different, and the bench passed on the RTL and
+failed on the mutant from its first codeword:
+
+.. code-block:: text
+
+   lanes10_mutant30: proof exit 1
+   ... Verdict: NOT-EQUIVALENT (exit 1)
+   lanes10_mutant30: bench exit 0 on the released RTL, 0 on the mutant
+   ERROR codeword 0 (slot 0, f 0): erasure_inverse[5] 0800, expected 0000 (cycle 11)
+
+The bench fails on a copy that clears one entry of s to a nonzero value too. It runs in CI with the unit
+benches of mutants 7 and 15. The sign-off's figure stays 29 of 30, because it counts only benches of the top.
+
+Run 52: the release build again
+-------------------------------
+
+``make signoff`` of commit ``169855a`` from a clean clone into an empty build folder ran from start to end with
+no step run by hand, in 1 hour 50 minutes. It rebuilt release 2.1's and release 3.0's final DEFs to their
+sha256, and gave ``bchd``'s final DEF as release 3.0's (``a56a3cfec9e2...``) and the derivative's as run 49's
+(``4182286266d3...``). Every figure equals run 50's:
+
+.. code-block:: text
+
+   SIGNOFF PASS bchd: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   15 draws judged 199 of 216 windows, 199 of the 216 with cells or wires
+   SIGNOFF PASS bchd_lanes10: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   13 draws judged 191 of 216 windows, 191 of the 216 with cells or wires
+   rc: nets within 10% 86.1% against 90%: FAIL
+
+``bchd``: 1,066 cycles, 33.45 mW, setup +51.8 ps, hold +32.9, +20.8 and +12.0 ps, IR drop 0.43% at its worst
+rail, mutants 30 of 30 and 20 of 20. ``bchd_lanes10``: 853 cycles, 35.79 mW, setup +47.8 ps, hold +37.4,
++24.3 and +14.3 ps, IR drop 0.39%, die 20,281.4 um2, mutants 29 of 30 and 20 of 20. The own checks, the
+equivalence of each final netlist, the damaged copies, the stage margins and the hand-made mutants passed as in
+run 50, and make ended on the missed RC target (86.8% and 86.1%).
+
+Run 53: the release build on a new machine
+------------------------------------------
+
+``make signoff`` of commit ``8c6d99d`` from a clean clone into an empty build folder, on a new machine with 15
+cores and 47 GB, ran from start to end with no step run by hand, in 3 hours 58 minutes, beside a CI run for its
+first 29 minutes. Each step took about twice as long as on the machine of run 52, as the CI parts did. It
+rebuilt release 2.1's and release 3.0's final DEFs to their sha256, gave the same final DEFs of both levels
+(``a56a3cfec9e2...`` and ``4182286266d3...``) and every figure of run 52:
+
+.. code-block:: text
+
+   SIGNOFF PASS bchd: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   15 draws judged 199 of 216 windows, 199 of the 216 with cells or wires
+   SIGNOFF PASS bchd_lanes10: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   13 draws judged 191 of 216 windows, 191 of the 216 with cells or wires
+   rc: nets within 10% 86.8% against 90%: FAIL
+   rc: nets within 10% 86.1% against 90%: FAIL
+
+``bchd``: 1,066 cycles, 33.45 mW, setup +51.8 ps, hold at FF +12.0 ps, IR drop 0.43% (VSS), mutants 30 of 30
+and 20 of 20. ``bchd_lanes10``: 853 cycles, 35.79 mW, setup +47.8 ps, hold at FF +14.3 ps, IR drop 0.39%
+(VSS), die 20,281 um2, mutants 29 of 30 and 20 of 20. The stage margins passed at both levels (worst excess
+over sign-off at global route 23.7 and 37.5 ps, 0 endpoints failing), and so did the repair-area check, the own
+checks, the equivalence of each final netlist, the damaged copies and the hand-made mutants.
+
+In the same clone, ``make handoff`` and ``make LEVEL=bchd_lanes10 handoff`` then ran side by side in 27 minutes.
+Both view checks passed at a top of four copies, with 3,168 checks a corner: the largest difference between the
+model and flat timing is 2.12 ps on ``bchd`` (``m_axis_tdata[25]``, setup at SS) and 2.23 ps on the derivative
+(``m_axis_tuser[6]``, setup at SS), and ``scan_in[7]`` is within 0.98 ps. ``bchd``'s hand-off folder holds 44
+files, its LEF identical to release 2.1's (sha256 ``31f36ef4299e...``); the derivative's holds 43, the same views
+without the record that compares the LEF with release 2.1's. Each level's SPEF equals the sign-off's on all 72,685
+and 79,440 nets.
+
+Last, ``signoff run signoff/bchd_lanes10.toml --release`` and ``signoff run signoff/bchd.toml --release``, each
+with its own output folder and one after the other, the first beside the end of the two hand-offs, gave SIGNOFF
+PASS with 29 checks passed and the same figures, in 24 minutes each:
+
+.. code-block:: text
+
+   SIGNOFF PASS bchd_lanes10: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bchd: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 What failed and what went unchecked
 -----------------------------------
@@ -285,11 +412,15 @@ What failed and what went unchecked
 * The first seed cover for ``bchd`` was stopped: the deck's runs of windows already cut outlived their stopped
   sign-off runs, the machine reached a load of 185, and the stopped runs' folders filled the disk. The cover
   now stops the deck runs by folder and keeps only each seed's windows, and the second try gave the list above.
-* Mutant 30 of the derivative's draw survives, as described under run 49.
+* Mutant 30 of the derivative's draw survives the sign-off's benches and is killed only by a unit testbench.
 * Of the 32 windows of each level that hold only signal wires, 17 (``bchd``) and 25 (``bchd_lanes10``) were
   not judged by DRC.
 * The layer RC correlation is missed at both levels, and no new attempt was made.
-* The derivative's view check fails on ``scan_in[7]`` at SS by 0.75 ps over its bar, and its hand-off folder
-  was not written (run 51).
+* The derivative's view check failed on ``scan_in[7]`` at SS by 0.75 ps over its bar in run 51, and its
+  hand-off folder was first written in run 53, after the fix above.
+* Runs 50 and 51 were made from a commit that the repository's history does not hold, so run 52 repeated run 50.
+* On run 53's machine, CI on a clean clone of ``8c6d99d`` passed in 28.6 minutes beside the release build,
+  against the 20-minute aim; a second CI run alone was stopped unfinished, so the aim is not shown there. Run
+  53's ``make signoff`` took 3 hours 58 minutes, against 1 hour 50 minutes for run 52 on the earlier machine.
 * The plan's estimate of the syndrome read path (V1) was not borne out at placement, and no RTL change was made
   for it. LANES = 9 is built by no level.
