@@ -133,6 +133,7 @@ module bchd #(
     .clk                (clk),
     .rst_n              (rst_n),
     .erasure_enable     (erasure_enable),
+    .test_mode          (test_mode),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tuser       (s_axis_tuser),
     .s_axis_tvalid      (s_axis_tvalid),

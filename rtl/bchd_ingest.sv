@@ -5,12 +5,16 @@
 // write one list word a cycle.
 // Each closing beat also passes through the queue, so land_done comes after the codeword's last data and
 // list writes.
+// test_mode, sampled with each beat like erasure_enable, decides at the codeword's first beat whether its
+// slot words and list entries are written: a codeword whose first beat is taken in test mode leaves its slot
+// as it was, however late landing writes and whatever test_mode does by then.
 module bchd_ingest
   import bchd_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 erasure_enable,
+  input  logic                 test_mode,
 
   input  logic [31:0]          s_axis_tdata,
   input  logic [31:0]          s_axis_tuser,
@@ -45,6 +49,7 @@ module bchd_ingest
     logic        close;
     logic        framing;
     logic        enable;
+    logic        store;
   } beat_t;
 
   typedef struct packed {
@@ -53,6 +58,7 @@ module bchd_ingest
     logic [3:0]           ordinal;
     logic [4:0]           remaining;
     logic [2:0]           slot;
+    logic                 store;
     logic                 close;
     logic [META_BITS-1:0] meta;
   } flagged_t;
@@ -90,6 +96,7 @@ module bchd_ingest
   logic [31:0] input_flags;
   logic        input_last;
   logic        input_enable;
+  logic        input_store;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,6 +111,7 @@ module bchd_ingest
     input_flags  <= s_axis_tuser;
     input_last   <= s_axis_tlast;
     input_enable <= erasure_enable;
+    input_store  <= !test_mode;
   end
 
   // Framing of the registered beat
@@ -162,6 +170,7 @@ module bchd_ingest
     fifo_entry.close      = beat_close;
     fifo_entry.framing    = input_last != final_beat;
     fifo_entry.enable     = input_enable;
+    fifo_entry.store      = input_store;
   end
 
   // Beat FIFO
@@ -234,6 +243,7 @@ module bchd_ingest
   logic [8:0]          beat_number;
   logic [4:0]          flag_total;
   logic                codeword_enable;
+  logic                codeword_store;
   logic [2:0]          codeword_slot;
   logic                queue_full;
 
@@ -245,6 +255,7 @@ module bchd_ingest
   logic [8:0]          number_now;
   logic [4:0]          total_now;
   logic                enable_now;
+  logic                store_now;
   logic [2:0]          slot_now;
   logic [5:0]          added;
   logic [6:0]          sum;
@@ -268,6 +279,7 @@ module bchd_ingest
     number_now  = head.first ? 9'd0 : beat_number + 9'd1;
     total_now   = head.first ? 5'd0 : flag_total;
     enable_now  = head.first ? head.enable : codeword_enable;
+    store_now   = head.first ? head.store : codeword_store;
     slot_now    = head.first ? land_slot + 3'd1 : codeword_slot;
   end
 
@@ -287,6 +299,7 @@ module bchd_ingest
     queue_entry.remaining = !record ? 5'd0
                           : added > {1'b0, positions_left} ? positions_left : added[4:0];
     queue_entry.slot      = slot_now;
+    queue_entry.store     = store_now;
     queue_entry.close     = head.close;
     queue_entry.meta      = {head.framing, overflow, overflow ? 5'd0 : total_next};
   end
@@ -301,6 +314,7 @@ module bchd_ingest
       beat_number     <= number_now;
       flag_total      <= total_next;
       codeword_enable <= enable_now;
+      codeword_store  <= store_now;
       codeword_slot   <= slot_now;
       write_address   <= address_now;
       write_data      <= combined[WORD_BITS-1:0];
@@ -312,7 +326,7 @@ module bchd_ingest
       write_enable <= 1'b0;
       land_start   <= 1'b0;
     end else begin
-      write_enable <= fifo_pop && emit;
+      write_enable <= fifo_pop && emit && store_now;
       land_start   <= fifo_pop && head.first;
     end
   end
@@ -424,7 +438,7 @@ module bchd_ingest
     end else if (hold) begin
       land_done <= 1'b0;
     end else begin
-      list_write   <= extracting;
+      list_write   <= extracting && work.store;
       done_pending <= retire && work.close;
       land_done    <= done_pending;
     end

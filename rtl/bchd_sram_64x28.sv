@@ -1,4 +1,4 @@
-// Erasure-list SRAM wrapper, clocked only when accessed and disabled in test mode
+// Erasure-list SRAM wrapper, clocked only when accessed, disabled through scan shift and not read in test mode
 module bchd_sram_64x28 (
   input  logic        clk,
   input  logic        scan_en,
@@ -13,7 +13,8 @@ module bchd_sram_64x28 (
   logic macro_clock;
   logic macro_enable;
 
-  // test_mode stays off the gate, so that its edge reaches only ce_in and never shortens a clock pulse
+  // scan_en and test_mode stay off the gate's enable, so that their edges reach only ce_in and never shorten a
+  // clock pulse
   bchd_clock_gate #(.MACRO(1'b1)) u_clock_gate (
     .clk        (clk),
     .enable     (enable),
@@ -21,7 +22,10 @@ module bchd_sram_64x28 (
     .gated_clock(macro_clock)
   );
 
-  assign macro_enable = enable & ~test_mode;
+  // scan_en keeps the macro disabled through scan shift, so its contents survive it. test_mode blocks reads
+  // only: landing decides from the beats whether a codeword is written, so a write reaches the macro
+  // whatever test_mode is at the access.
+  assign macro_enable = enable & ~scan_en & (write | ~test_mode);
 
   fakeram7_64x28 u_macro (
     .rd_out (read_data),
