@@ -331,7 +331,6 @@ module bchd #(
     .LANES(LANES)
   ) u_regs (
     .clk            (clk),
-    .rst_n          (rst_n),
     .s_axil_aclk    (s_axil_aclk),
     .s_axil_aresetn (s_axil_aresetn),
     .s_axil_awaddr  (s_axil_awaddr),

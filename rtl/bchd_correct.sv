@@ -271,13 +271,10 @@ module bchd_correct #(
   // Words are at least three groups apart, so no word lands while the next read is due
   assert property (@(posedge clk) disable iff (!rst_n) !(read_arrives && read_needed));
 
-  // Codeword event, one cycle after the last handshake
+  // Codeword event, one cycle after the last handshake. It has no core reset, so a beat 255 taken at the edge
+  // that first samples rst_n low still raises it; out_valid, which has one, clears it an edge later.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      codeword_done <= 1'b0;
-    end else begin
-      codeword_done <= out_valid & out_last & m_axis_tready;
-    end
+    codeword_done <= out_valid & out_last & m_axis_tready;
   end
 
   always_ff @(posedge clk) begin

@@ -6,7 +6,6 @@ module bchd_regs #(
   parameter int LANES = 8
 ) (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        s_axil_aclk,
   input  logic        s_axil_aresetn,
 
@@ -57,18 +56,14 @@ module bchd_regs #(
   localparam logic [31:0] ID_VALUE = 32'h4243_4844;
   localparam logic [31:0] CONFIG_VALUE = {13'd0, 11'(D_CYCLES), 8'(LANES)};
 
-  // Core-clock pulse stretcher
+  // Core-clock pulse stretcher. Like codeword_done it has no core reset, so an event on its way to the register
+  // clock survives a core reset. Four clk edges after rst_n is first sampled low it holds 0.
   logic done_delayed;
   logic done_stretched;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_delayed <= 1'b0;
-      done_stretched <= 1'b0;
-    end else begin
-      done_delayed <= codeword_done;
-      done_stretched <= codeword_done | done_delayed;
-    end
+    done_delayed <= codeword_done;
+    done_stretched <= codeword_done | done_delayed;
   end
 
   // Event sample on the register clock
