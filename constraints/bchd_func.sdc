@@ -24,11 +24,10 @@ foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
   set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {$hold_uncertainty + $boundary_skew}]
 }
 
-# Test ports held in functional mode
-# Scan shift is off in this mode: the scan flops take D and the clock gates follow their enables.
+# Scan shift is off in this mode, so scan_en is held at 0: the scan flops take D, the clock gates follow their
+# enables and the memories their access enables. test_mode is timed with the input stream's budget below,
+# because it may change while codewords land and the interface fixes the outcome to the cycle.
 set_case_analysis 0 [get_ports scan_en]
-# The slot and erasure-list memories are enabled only outside test.
-set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -23,9 +23,9 @@ foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
 }
 
 # Test ports held in shift
-# The scan flops take SI, and every clock gate is open.
+# The scan flops take SI, every clock gate is open and the memories are disabled.
 set_case_analysis 1 [get_ports scan_en]
-# The memories stay disabled while the chains shift.
+# The shift mode holds test_mode at 1 as well; with scan_en at 1 it changes no path that this mode times.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

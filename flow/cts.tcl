@@ -21,10 +21,10 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Port buffers. The timer holds scan_en and test_mode constant in both modes, so buffer_ports passes them by
-# and each gets its buffer by hand.
+# Port buffers. The timer holds scan_en constant in both modes, so buffer_ports passes it by and it gets its
+# buffer by hand.
 buffer_ports -buffer_cell $port_buffer
-foreach port {scan_en test_mode} {
+foreach port {scan_en} {
   insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer -buffer_name ${port}_buffer \
     -net_name ${port}_buffered
 }
@@ -145,9 +145,9 @@ repair_timing -setup -setup_margin $cts_setup_margin {*}$cts_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# The trees of scan_en and test_mode carry constants in both modes, which hides their slews from repair, so
-# their limits are repaired with the case analysis lifted.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The scan_en tree carries a constant in both modes, which hides its slews from repair, so its limits are
+# repaired with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -56,8 +56,8 @@ repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Limits of the scan_en and test_mode trees, which carry constants in both modes
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Limits of the scan_en tree, which carries a constant in both modes
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin
 read_sdc $::env(SDC)
 detailed_placement
@@ -71,7 +71,7 @@ global_route -congestion_report_file $::env(OUT)_congestion.rpt -verbose
 # driving a macro pin inside it, so the limits are repaired once more on them and the touched nets rerouted.
 global_route -start_incremental
 estimate_global_routes $::env(OUT)_estimate {slow fast}
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin
 read_sdc $::env(SDC)
 detailed_placement

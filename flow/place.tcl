@@ -53,10 +53,10 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Repair and legalization. scan_en and test_mode carry constants in both modes, which hides their fanout from
-# repair, so their case analysis is lifted while it runs. The annealing of improve_placement stretches some
+# Repair and legalization. scan_en carries a constant in both modes, which hides its fanout from repair, so
+# its case analysis is lifted while it runs. The annealing of improve_placement stretches some
 # nets past their slew limit, so repair runs again after it.
-set constant_ports [get_ports {scan_en test_mode}]
+set constant_ports [get_ports scan_en]
 unset_case_analysis $constant_ports
 estimate_parasitics -placement
 repair_design
