@@ -476,7 +476,8 @@ and the plan now carries every fix.
      - ``test_mode`` is untimed in func, and the interface allows it to fall in mid-traffic. On the gate's enable
        a late edge could shorten a macro's clock pulse.
      - ``test_mode`` stays off the gate's enable and reaches only ``ce_in``, as before.
-     - Unit bench (test mode cases), the RTL
+     - Unit bench (test mode cases), the RTL; from release 4.1 the functional constraints time ``test_mode`` with
+       the 470 ps budget of its port, and only ``scan_en`` is held by case analysis
    * - R8
      - minor
      - The syndrome bank takes a group every cycle on the sustained workload, so a gate there saves about
@@ -520,9 +521,12 @@ The testbench work of release 3.0 found two more cases, from the interface and a
        falls between register edges) is not counted, since its event is still in the correction stage and the
        pulse stretcher, which the core reset clears. The interface said that a core reset keeps the registers and
        that every codeword sent counts once.
-     - Not fixed in release 3.0. The interface now states the two cycles. Counting such a codeword needs the
-       event path to survive a core reset, an RTL change for a later release.
-     - Open. The extra bench avoids those two cycles; the experiment that shows the loss is not in the repository.
+     - Fixed in the RTL at release 4.1. The three core-clock flops that carry the event to the register clock
+       have no core reset, so a core reset drops no event, and the interface counts every codeword whose beat
+       255 is accepted. At power-up ``s_axil_aresetn`` must stay low until ``rst_n`` has been sampled low at four
+       ``clk`` edges.
+     - ``bchd_core_reset_count_tb`` at both lane counts, with the first low edge of ``rst_n`` at T, T + 1 and
+       T + 2, where T is the edge that accepts beat 255
    * - E17
      - note
      - A codeword whose last beat goes one register cycle before the register reset's release still counts,
@@ -756,7 +760,8 @@ The review of release 3.0 found three more points, which release 4.0 takes up.
      - The scan shift bench loads every word of the nine memory models, shifts every chain, and compares every
        word, counting macro clock edges with ``ce_in`` not low.
      - ``make scan-shift`` at both levels, and ``make scan-shift-damaged``, which must fail on a netlist whose
-       slot 0 macro no longer sees ``test_mode``
+       slot 0 macro no longer sees ``test_mode``; from release 4.1 ``scan_en`` holds the enables low through
+       shift, and the damaged ``ce_in`` takes the access enable alone, without ``scan_en``
    * - E20
      - low
      - The README had grown past the short one that the requirements ask for.

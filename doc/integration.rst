@@ -25,9 +25,9 @@ and the figures below replace release 2.1's.
 Each SRAM wrapper now gates its macro's clock with the macro's access enable, so the block's power follows the
 slot traffic: on the sustained workload it takes 33.4 mW against release 2.1's 52.4 mW. The gates stand on the
 row above each macro's clock pin, at the mouths of the slot bank's channels, and are leaves of the register
-tree like the memory clock buffers they replace. ``test_mode`` still reaches only the SRAMs' enables, not the
-gates, so the interface's rules for it stand. In shift, ``scan_en`` opens every gate, and the SRAMs are clocked
-with their enables low and keep their contents, as before.
+tree like the memory clock buffers they replace. ``test_mode`` reaches the SRAMs' enables and landing, not the
+gates, so the interface's rules for it stand. In shift, ``scan_en`` opens every gate and holds the SRAMs'
+enables low, so they are clocked with their enables low and keep their contents.
 
 The ten-lane derivative
 -----------------------
@@ -81,10 +81,10 @@ derivative's sign-off of run 49 in the run table, which runs 50, 52 and 53 repea
      - 137 (2,192 cells)
      - 136 (2,176 cells)
 
-The block's share of the specification's 2% of static IR drop is at most 0.5% on each rail for the
-derivative, so the controller's grid may drop 1.5% up to the block's M9 pins. The derivative's grid has the
-same straps and pitch as ``bchd``'s, but a mirrored copy puts them at other distances from its origin, since
-the die is wider, so a top must lay its M9 straps over each part by that part's figures.
+The derivative has ``bchd``'s share of static IR drop, and the controller's grid the same 1.5% beside it
+(section Supplies). The derivative's grid has the same straps and pitch as ``bchd``'s, but a mirrored copy puts
+them at other distances from its origin, since the die is wider, so a top must lay its M9 straps over each part
+by that part's figures.
 
 Outline and placement
 ---------------------
@@ -134,11 +134,11 @@ x = 2.58 + 6k um, for k = 0 to 27. The top's M9 straps over each copy must lie o
 pitch for each rail, and join the block by overlap on M9. Under MY the centres move to x = 171.072 - x.
 
 The specification allows 2% static IR drop on each rail, and the drops of the block and the controller's grid
-add. With ideal supplies at its M9 pins the block drops 0.38% (2.7 mV) on ``VDD`` and 0.43% (3.0 mV) on
-``VSS``, both worst at a clock buffer near the middle of the die (100.2, 70.0 um). The controller's grid, up to
-the block's pins, may therefore drop at most 1.62% (11.3 mV) on ``VDD`` and 1.57% (11.0 mV) on ``VSS``. These
-figures take each 256x34 at 1.5 mW and the 64x28 at 0.5 mW, as the specification states, on top of their
-Liberty power.
+add. The block's share is 0.5% of each rail, and the controller's grid, up to the block's M9 pins, may drop the
+other 1.5% (10.5 mV) on ``VDD`` and on ``VSS``, for ``bchd`` and ``bchd_lanes10`` alike. With ideal supplies at
+its M9 pins ``bchd`` drops 0.38% (2.7 mV) on ``VDD`` and 0.43% (3.0 mV) on ``VSS``, both worst at a clock buffer
+near the middle of the die (100.2, 70.0 um), and ``bchd_lanes10`` drops 0.33% and 0.39%. These figures take
+each 256x34 at 1.5 mW and the 64x28 at 0.5 mW, as the specification states, on top of their Liberty power.
 
 Clocks
 ------
@@ -174,17 +174,20 @@ Resets
 ------
 
 ``rst_n`` and ``s_axil_aresetn`` are synchronous and active low, each on its own clock, so both clocks must run
-while a reset is asserted. Each works alone. The Luoyang-BCHD interface, section Clocks and resets, gives what
-each does at the ports.
+while a reset is asserted. Each works alone in operation. At power-up both must be asserted, and
+``s_axil_aresetn`` must stay low until ``rst_n`` has been sampled low at four ``clk`` edges, because the
+core-clock flops that carry a codeword's event to the registers have no core reset. The Luoyang-BCHD interface,
+section Clocks and resets, gives what each does at the ports.
 
 Port budgets
 ------------
 
 Every port is timed against the specification's external delay, counted from the mean clock arrival above:
 470 ps on the input stream and ``s_axis_tready``, 645 ps on the output stream and ``m_axis_tready``, 1,060 ps
-on the register interface and ``irq``, and 40% of the period on the resets and test ports in the functional
-mode. The top's logic and wires outside a copy must fit inside these, with each input driven as a BUFx4 would
-drive it and each output loaded with at most 10 fF. The timing models give the block's own side of each port
+on the register interface, its reset and ``irq``, and 40% of the period on ``rst_n``, ``test_mode`` and the scan
+data ports in the functional mode, where ``scan_en`` is held at 0 and not timed. The top's logic and wires
+outside a copy must fit inside these, with each input driven as a BUFx4 would drive it and each output loaded
+with at most 10 fF. The timing models give the block's own side of each port
 at SS, TT and FF. Read ``bchd_SS.lib``, ``bchd_TT.lib`` or ``bchd_FF.lib`` for the latest arrivals and the
 matching ``_min.lib`` for the earliest, since a model holds only one clock-to-output for each arc. The models
 carry the block's derates already. At SS and FF, ``make check-views`` on release 3.0's views (run 48) found
@@ -198,8 +201,8 @@ Scan
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, each on one clock. Chains 0 to 5 hold 1,146
 flops and chain 6 holds 1,143, all on ``clk``. Chain 7 holds the 274 ``s_axil_aclk`` flops, those of
 ``CORRECTED_MAX`` among them. The 137 spare flops stand outside the chains. For shift,
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` keeps the SRAMs disabled, so
-their contents survive a scan test. Every scan flop has only an inverted output, so the data inverts at each
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` keeps the SRAMs disabled, so
+their contents survive scan shift. Every scan flop has only an inverted output, so the data inverts at each
 flop along a chain. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
 Spare cells

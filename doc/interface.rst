@@ -147,15 +147,15 @@ For example, the last parity bit is bit 15 of beat 266, and the first data bit i
 The erasure flags of a codeword are counted over its 8,528 bits. When ``CTRL.ERASURE_EN`` is 1 and at most 16
 flags are set, those bits are decoded as erasures (f is the count). When more than 16 are set, the codeword is
 decoded errors-only (f = 0) and its status has ``erasure_overflow`` set. When ``CTRL.ERASURE_EN`` is 0 every flag
-is ignored. ``CTRL.ERASURE_EN`` is sampled when the first beat of a codeword is accepted, so a change takes
-effect from the next codeword.
+is ignored. A codeword takes the value of ``CTRL.ERASURE_EN`` held in the cycle before the ``clk`` edge that
+accepts its first beat, so a write that takes effect at that edge or later applies from the next codeword.
 
-``s_axis_tready`` is low while ``rst_n`` is low, and it can stay low while all eight codeword slots are in use.
-Seen from the ports, a codeword holds its slot from its first input beat until its last output beat. Landing
-gets the slot back earlier, once the correction stage has read the last data word, and the last output beat
-comes at least 42 cycles after that at LANES = 8, because the Chien search still has the 336 parity positions to
-pass. Otherwise a new codeword can start in the cycle after the previous one's last beat, and four codewords (a
-4 KiB page) land at one beat per cycle.
+``s_axis_tready`` is low during a core reset (section Clocks and resets), and it can stay low while all eight
+codeword slots are in use. Seen from the ports, a codeword holds its slot from its first input beat until its
+last output beat. Landing gets the slot back earlier, once the correction stage has read the last data word, and
+the last output beat comes at least 42 cycles after that at LANES = 8, because the Chien search still has the 336
+parity positions to pass. Otherwise a new codeword can start in the cycle after the previous one's last beat, and
+four codewords (a 4 KiB page) land at one beat per cycle.
 
 With a slot free, ``s_axis_tready`` drops only for two reasons:
 
@@ -172,7 +172,7 @@ With a slot free, ``s_axis_tready`` drops only for two reasons:
 A drop is a run of consecutive low cycles. Every low cycle with a slot free lies at most 5 cycles after the last
 beat of a frame of one to three beats or at most 41 cycles after a flagged beat, which here means any beat with a
 bit of ``s_axis_tuser`` set, whether landing counts the flag or not. The longest drop depends on what came before
-it.
+it. The row is chosen at each low cycle from the beats taken before it, and bounds the drop up to that cycle.
 
 .. list-table:: Longest drop of ``s_axis_tready`` with a slot free
    :header-rows: 1
@@ -254,8 +254,9 @@ Throughput and latency
 
 With input offered continuously and ``m_axis_tready`` held high, the last beats of successive codewords are
 exactly ceil(8,528 / LANES) core cycles apart (1,066 at LANES = 8). When the block is otherwise idle, the last
-output beat of a codeword follows its last input beat by 2,890 core cycles at LANES = 8 (the bench's workload
-run).
+output beat of a codeword follows its last input beat by 2,890 core cycles at LANES = 8 and 2,464 at LANES = 10,
+and by up to 7 cycles more when its last beats carry erasure flags that landing is still writing to the erasure
+list. For example, 16 flags in beat 266 give 2,897 cycles at LANES = 8.
 
 Registers
 ---------
@@ -349,7 +350,9 @@ The registers sit on ``s_axil_aclk``. Addresses are byte addresses, and every re
        (release 2.1)
 
 Unused bits read 0. Unmapped addresses read 0 and ignore writes. Every response is OKAY. The byte strobes apply
-to the writable registers, and only byte 0 holds writable bits. The counters wrap at 2^32.
+to the writable registers, and only byte 0 holds writable bits. The counters wrap at 2^32. ``STATUS`` counts a
+codeword from its slot claim, a few cycles after its first beat, to the slot's release (section Input stream).
+The exact cycles of both are free.
 
 Bit 3 and ``REFRESH_THRESHOLD`` came with release 1.2, as an ECO, and are in the RTL from release 2.0. Firmware
 uses them to refresh a page before its codewords become uncorrectable: with ``THRESHOLD`` at 20, say, a codeword
@@ -440,33 +443,45 @@ each other at the pins, in both directions, because these paths are internal and
 model cannot see them.
 
 A core reset (``rst_n`` low for at least one ``clk`` cycle) drops every codeword in flight, including one that is
-partly sent on the output, and frees every slot. ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n``
-is low. The registers, counters and ``irq`` keep their values. ``s_axis_tready`` rises at the first ``clk`` edge
-at which ``rst_n`` is sampled high, so a beat offered in the first cycle after the reset is accepted at the end
-of that cycle, as the first beat of a new codeword. A codeword whose last output beat is taken one ``clk`` cycle
-before ``rst_n`` is sampled low, or two when that beat falls between ``s_axil_aclk`` edges, is not counted,
-because its event is still on its way to the registers and the core reset drops it.
+partly sent on the output, and frees every slot. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first
+``clk`` edge that samples ``rst_n`` low until the first edge that samples it high. An input beat taken at the
+first of these edges is dropped with its codeword, and an output beat taken there is sent. A codeword whose
+beat 255 is accepted is counted whatever ``rst_n`` does afterwards, also when that beat is taken at the edge that
+first samples ``rst_n`` low. The registers, counters and ``irq`` keep their values. A beat offered in the first
+cycle after the reset is accepted at the end of that cycle, as the first beat of a new codeword.
+
+At power-up both resets must be asserted, and ``s_axil_aresetn`` must stay low until ``rst_n`` has been sampled
+low at four ``clk`` edges. The core-clock flops that carry a codeword's event to the registers have no core
+reset, and they hold 0 only from the fourth of those edges.
 
 A register reset (``s_axil_aresetn`` low for at least one ``s_axil_aclk`` cycle) returns every register to its
 reset value. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and
-``irq`` are low while it is asserted. The readies rise at the first edge at which ``s_axil_aresetn`` is sampled
-high, so a transfer offered in the first cycle after the reset is accepted in that cycle. Codewords in
-flight continue undisturbed, but the codewords sent while the reset is asserted are not counted and set no
-``IRQ_STATUS`` bit. A codeword counts exactly when ``s_axil_aresetn`` is sampled high at the ``s_axil_aclk`` edge
-that takes its event in, the second or third ``clk`` edge after its last output beat is taken, so a codeword
-whose last beat goes one ``s_axil_aclk`` cycle before the release still counts. Codewords landing while
-``CTRL`` is at its reset value are decoded with ``ERASURE_EN`` = 1. ``REFRESH_THRESHOLD`` returns to 0, so no codeword sets bit 3 until firmware writes it again, and
-``CORRECTED_MAX`` returns to 0, so the codewords sent while the reset is asserted do not reach it either. A core
-reset leaves ``REFRESH_THRESHOLD``, ``CORRECTED_MAX``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` as they are.
+``irq`` are low from the first ``s_axil_aclk`` edge that samples ``s_axil_aresetn`` low until the first edge that
+samples it high, and a transfer accepted at the first of these edges is dropped. The readies rise at the first
+edge at which ``s_axil_aresetn`` is sampled high, so a transfer offered in the first cycle after the reset is
+accepted in that cycle. Codewords in flight continue undisturbed, but the codewords sent while the reset is
+asserted are not counted and set no ``IRQ_STATUS`` bit. A codeword counts exactly when ``s_axil_aresetn`` is
+sampled high both at the ``s_axil_aclk`` edge that takes its event in (the second or third ``clk`` edge after its
+last output beat is taken) and at the next one, which applies it. A codeword whose last beat goes one
+``s_axil_aclk`` cycle before the release therefore still counts. Codewords landing while ``CTRL`` is at its reset
+value are decoded with ``ERASURE_EN`` = 1. ``REFRESH_THRESHOLD`` returns to 0, so no codeword sets bit 3 until
+firmware writes it again, and ``CORRECTED_MAX`` returns to 0, so the codewords sent while the reset is asserted
+do not reach it either. A core reset leaves ``REFRESH_THRESHOLD``, ``CORRECTED_MAX``, ``IRQ_STATUS``,
+``IRQ_ENABLE`` and ``irq`` as they are.
 
 Test
 ----
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. In scan shift both are 1 and both clocks run
-at 100 MHz. ``test_mode`` keeps the SRAM macros disabled, so their contents survive a scan test. Chain i runs
+at 100 MHz. ``scan_en`` keeps the SRAM macros disabled, so their contents survive scan shift. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]`` and holds flip-flops of one clock only.
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 the logic runs as in functional operation, but no SRAM is read or
-written. A codeword that lands then is not stored: its slot keeps the data words and the erasure list of the
-codeword that held it before. When ``test_mode`` returns to 0 with the codeword's last beat, the codeword is
-then decoded from those earlier contents, since no stage reads a slot before its last beat has landed.
+With ``test_mode`` at 1 and ``scan_en`` at 0 the logic runs as in functional operation, but no SRAM is read, so
+a codeword decoded then reads nothing from its slot. Whether a codeword is stored is decided by ``test_mode`` at
+the ``clk`` edge that accepts its first beat (beat 0), and a change of ``test_mode`` in the middle of a codeword
+has no effect on it. A codeword whose first beat is taken with ``test_mode`` at 1 is not stored: none of its slot
+words or erasure-list entries is written, and its slot keeps the data words and the erasure list of the codeword
+that held it before. If ``test_mode`` is 0 while its slot is read, which is never before its last beat has
+landed, the codeword is decoded from those earlier contents. Slots are used in the order 0 to 7 and round again,
+from slot 0 after every core reset. The codeword's own beats give its erasure count and its framing and overflow
+status, and the erased positions are the first f entries of the kept list.

@@ -167,7 +167,7 @@ The hardware keeps only what a correctable codeword can need, and the checks cat
 * Lambda and B are kept mod x^33. A correctable codeword has 2e + f <= 48 and f <= 16, so its locator has
   degree e + f <= 24 + f / 2 <= 32.
 * Delta and Theta are kept mod x^48, because the loop never reads a discrepancy above Delta[47].
-* L is kept at full width, 7 bits, because it can reach 64 (r = 47, f = 16). The truncated Lambda cannot show
+* L is kept at full width, 7 bits, because it can reach 48 (r = 47). The truncated Lambda cannot show
   a degree above 32, so the length check must compare L itself. For example, a codeword plus g(x) / m47(x),
   where m47 is the minimal polynomial of alpha^47, has S_1 to S_46 and S_48 zero and S_47 nonzero. L jumps to
   47 at r = 46, and the only new term of Lambda is delta x^47 B, which the truncation drops. Psi is then a
@@ -319,12 +319,14 @@ select. The erasure list is written by landing and read by the erasure locator, 
 both want it in one cycle, the locator's read goes first and landing holds its write, dropping
 ``s_axis_tready`` if it must.
 
-The wrappers tie the macro's ``ce_in`` to ``enable & ~test_mode``, so the memories are off and keep their
-contents during test. From release 3.0 each wrapper also gates the macro's clock with its ``enable`` (and
-``scan_en`` on the gate's test enable), so a macro is clocked only in the cycles in which it is accessed. Read data appears the cycle after an enabled read and is used in that cycle only. The
-kit's 256x34 model ORs a write into the old data, and its 64x28 is an empty stub, so the simulations use our own
-models (``sim/``). In them a write stores its data, every enabled access returns the old word, and the output
-holds while the macro is disabled.
+The wrappers tie the macro's ``ce_in`` to ``enable & ~scan_en & (write | ~test_mode)``. The memories are off
+through scan shift and keep their contents, and in test mode no read reaches them while every write that landing
+makes does (section Modes and scan). From release 3.0 each wrapper also gates the macro's clock with its
+``enable`` (and ``scan_en`` on the gate's test enable), so a macro is clocked only in the cycles in which it is
+accessed. Read data appears the cycle after an enabled read and is used in that cycle only. The kit's 256x34
+model ORs a write into the old data, and its 64x28 is an empty stub, so the simulations use our own models
+(``sim/``). In them a write stores its data, every enabled access returns the old word, and the output holds
+while the macro is disabled.
 
 The macros' Liberty views are typical only, so timing through them carries a 10% derate at every corner, and
 every figure that rests on them is an estimate. For example, the 256x34 gives read data 218 ps after the clock,
@@ -479,12 +481,14 @@ Resets
 ------
 
 Both resets are synchronous and active low, ``rst_n`` on ``clk`` and ``s_axil_aresetn`` on ``s_axil_aclk``, so
-the clocks must run while a reset is asserted. Control flops have a reset, and datapath flops that need none go
-without, to save area. Each reset works alone, and no port accepts a transfer while the logic behind it is in
-reset. A core reset drops every codeword in flight and frees every slot, while the registers keep their values.
-A register reset returns the registers to their defaults and leaves the codewords in flight undisturbed, and
-events during it are not counted. The Luoyang-BCHD interface, section Clocks and resets, gives what is seen at
-the ports.
+the clocks must run while a reset is asserted. Control flops have a reset, except the three core-clock flops that
+carry a codeword's event to the register clock (``codeword_done`` and the two of the pulse stretcher in
+``bchd_regs``). These go without, so that a core reset loses no event, and they hold 0 from the fourth ``clk``
+edge after ``rst_n`` is first sampled low. Datapath flops that need none go without a reset too, to save area.
+Each reset works alone, and no port accepts a transfer while the logic behind it is in reset. A core reset drops
+every codeword in flight and frees every slot, while the registers keep their values. A register reset returns
+the registers to their defaults and leaves the codewords in flight undisturbed, and events during it are not
+counted. The Luoyang-BCHD interface, section Clocks and resets, gives what is seen at the ports.
 
 Modes and scan
 --------------
@@ -517,7 +521,16 @@ The RTL gates the clocks of four wide banks that hold their value most of the ti
 equation's input bank and hand-off register and the Chien search's context and coefficient banks. From release
 3.0 it also gates each SRAM's clock by the SRAM's access enable (section Release 3.0: power recovery). Every
 gate is a ``bchd_clock_gate`` with ``scan_en`` on its test enable, so in shift every gated flop and every macro
-gets its clock. ``test_mode`` holds the SRAM enables low, so the macros stay off while the chains shift.
+gets its clock. ``scan_en`` also holds the SRAM enables low, so the macros stay off while the chains shift and
+keep their contents.
+
+With ``test_mode`` at 1 no SRAM is read, so a codeword decoded then reads no slot, but writes reach the macros
+whatever ``test_mode`` is at the access. Landing registers ``test_mode`` with each beat, and the value taken with
+a codeword's first beat (beat 0) decides whether the codeword is stored. With 1 there, none of its slot words or
+erasure-list entries is written, however late landing writes them, and with 0 all are. A change of
+``test_mode`` in the middle of a codeword therefore has no effect on it. The functional constraints hold only
+``scan_en`` at 0 by case analysis and time ``test_mode`` with the 470 ps budget of its row in section Port
+budgets, because the cycle of a change decides the outcome. The shift constraints hold both at 1.
 
 Port budgets
 ------------
@@ -543,7 +556,7 @@ uncertainty.
      - ``clk``
      - 645 ps
      - 1,176 - 645 - 35 = 496 ps
-   * - ``s_axil_*``, ``irq``
+   * - ``s_axil_*`` (``s_axil_aresetn`` included), ``irq``
      - ``s_axil_aclk``
      - 1,060 ps
      - 2,352 - 1,060 - 35 = 1,257 ps
@@ -551,7 +564,7 @@ uncertainty.
      - ``clk``
      - 40%, 470 ps
      - 1,176 - 470 - 35 = 671 ps
-   * - ``s_axil_aresetn``, ``scan_in[7]``, ``scan_out[7]`` in func
+   * - ``scan_in[7]``, ``scan_out[7]`` in func
      - ``s_axil_aclk``
      - 40%, 941 ps
      - 2,352 - 941 - 35 = 1,376 ps
@@ -905,9 +918,8 @@ Power and IR drop
 -----------------
 
 Static IR drop must be at most 2% of each rail. The analysis takes 1.5 mW for each 256x34 and 0.5 mW for the
-64x28 (12.5 mW for the nine macros) and the cells' power from the workload run's activity. The limit covers the
-block's own grid from its M9 supply pins, and the drop in the controller's grid up to those pins comes on top of
-it.
+64x28 (12.5 mW for the nine macros) and the cells' power from the workload run's activity. The block's share is
+0.5% of each rail, and the controller's grid up to the block's M9 pins may drop the other 1.5%.
 
 Release 3.0: power recovery
 ---------------------------
@@ -1091,10 +1103,10 @@ anew, so the cells' share can move by some tenths of a milliwatt either way.
 
 P1, the SRAM clock gates. Each wrapper (``bchd_sram_256x34`` and ``bchd_sram_64x28``) instantiates one
 ``bchd_clock_gate``, the project's clock-gate wrapper around the kit's integrated clock gate, between its clock
-input and the macro's ``clk``. Its enable is the wrapper's ``enable``, and ``ce_in`` stays ``enable &
-~test_mode``, so that the macro sees exactly the accesses it saw before and an open gate changes nothing.
-``test_mode`` stays off the gate, so its edge, which the interface allows in mid-traffic, still reaches only
-``ce_in`` as it does today and cannot shorten a clock pulse. Its test enable is ``scan_en``, as for the four
+input and the macro's ``clk``. Its enable is the wrapper's ``enable``, and ``ce_in`` is driven as section
+Memories gives, so that the macro sees exactly the accesses it would see ungated and an open gate changes
+nothing. ``test_mode`` stays off the gate, so its edge, which the interface allows in mid-traffic, reaches ``ce_in``
+and landing but cannot shorten a clock pulse. Its test enable is ``scan_en``, as for the four
 gates already in the design, so the wrappers gain a ``scan_en`` input. The gate's cell is chosen in the RTL: a
 parameter of ``bchd_clock_gate`` selects the kit's ICGx8DC for the macro gates and leaves the ICGx1 for the
 others, and the flow only moves it to the low-Vt flavour of the clock cells. A gated macro sees a clock edge
@@ -1135,10 +1147,10 @@ about 5 uW each, 0.05 mW for nine.
   first cycle after reset finds the latch already holding its enable from the low phase before the edge. Before
   the first low phase after power-up the latch is unknown, and so are the enables, which come from registers
   that reset clears, so no access can be lost that was asked for.
-* Scan shift and test mode. In shift ``scan_en`` opens every gate, so the macros are clocked with ``ce_in`` low
-  and keep their contents, as now. With ``test_mode`` at 1 and ``scan_en`` at 0 a gate opens on an access as in
-  functional operation, and ``ce_in`` stays low. The macros stay out of the chains. The sign-off's shift mode
-  times the macros' pins as before.
+* Scan shift and test mode. In shift ``scan_en`` opens every gate and holds ``ce_in`` low, so the macros are
+  clocked with ``ce_in`` low and keep their contents. With ``test_mode`` at 1 and ``scan_en`` at 0 a gate opens
+  on an access as in functional operation, and ``ce_in`` rises for writes only. The macros stay out of the
+  chains. The sign-off's shift mode times the macros' pins as before.
 
 P2, register gates. The estimate is 0.74 uW a flop for each cycle in which a gate would be shut. The erasure
 locator's 867 flops change in 0.05% of cycles (about 0.63 mW for a gate that opens only while it computes),
@@ -1448,8 +1460,8 @@ The macros are unchanged, so the power grid keeps ``bchd``'s M9 straps of 1.2 um
 because 6.0 + 1.2 = 7.2 um < 8.93 um. That holds for any phase of the straps, so the bank's new position does
 not matter. Release 3.0 dropped 0.38% on VDD and 0.43% on VSS. The derivative's cell power is 3 to 15% higher on a
 logic area 4% larger, so its drop should come to about 0.39 to 0.44% on VDD and 0.45 to 0.50% on VSS. The
-block is held to at most 0.5% a rail of the specification's 2%, and the controller's grid is given the
-other 1.5%, not the 1.62 and 1.57% that the integration notes leave it beside ``bchd``.
+block is held to its share of 0.5% a rail, and the controller's grid is given the other 1.5%, as beside ``bchd``
+(section Power and IR drop).
 
 The M9 straps keep ``bchd``'s offset from the core's west edge, so in R0 the supply pins lie at the same
 distances from the origin (VSS at 2.58 + 6k um, VDD at 5.58 + 6k um, 29 VSS straps against 28). Mirrored
