@@ -21,8 +21,8 @@ endef
 
 # Equivalence of the placed netlist with the RTL. The checker refuses paths through links and inputs in its own
 # folder, so it runs in the real folder with its inputs one level down. The scan outputs come off both sides,
-# and the job holds scan_en and test_mode at 0. Both resets are named, or the netlist's registers without a
-# reset may start in a state that the RTL cannot reach.
+# and the job holds scan_en at 0 and leaves test_mode free. Both resets are named, or the netlist's registers
+# without a reset may start in a state that the RTL cannot reach.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_WALL_S := 3600
 
@@ -42,7 +42,7 @@ cp -r $(realpath $(3)) $(EQUIV_DIR)/in/stages
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk', 's_axil_aclk']"; \
-  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "constants: {scan_en: 0}"; \
   echo "reset: {rst_n: 0, s_axil_aresetn: 0}"; \
   echo "reset_cycles: 8"; \
   echo "control_rule: off"; \

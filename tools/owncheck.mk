@@ -16,3 +16,7 @@ timeout $(SIMULATION_TIMEOUT) $(SIMULATOR) sim -f $(1)/files.f --top $(2) --seed
 endef
 
 NETLIST_OPTIONS := -nospecify
+
+# Macro definitions and plusargs: $(call simulation_defines,N=V ...), $(call simulation_plusargs,N=V ...)
+simulation_defines = $(foreach define,$(1),+define+$(define))
+simulation_plusargs = $(foreach plusarg,$(1),+$(plusarg))
