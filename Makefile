@@ -5,7 +5,8 @@ LEVEL ?= bchd
 export LEVEL
 LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
 $(if $(wildcard $(LEVEL_SETTINGS)),,$(error no settings for level $(LEVEL) in flow/levels))
-level_setting = $(strip $(shell sed -n 's/^set $(1) {\{0,1\}\([^}]*\)}\{0,1\} *$$/\1/p' $(LEVEL_SETTINGS)))
+setting_of = $(strip $(shell sed -n 's/^set $(1) {\{0,1\}\([^}]*\)}\{0,1\} *$$/\1/p' flow/levels/$(2).tcl))
+level_setting = $(call setting_of,$(1),$(LEVEL))
 BUILD := $(call level_setting,build_folder)
 DESIGN := $(call level_setting,design_file)
 SIGNOFF_CONFIG := $(call level_setting,signoff_config)
@@ -342,7 +343,12 @@ CHECK_RTL ?= $(RTL)
 # --routed once CHECK_DEF is the routed layout, so that a DEF without wires fails
 CHECK_ROUTED ?=
 
-.PHONY: scan-shift scan-shift-damaged reset-x reset-x-rtl reset-x-netlist check-targets own-checks
+# Lane count of a level: BCHD_LANES from its RTL defines, else the RTL's default of eight
+level_lanes = $(or $(patsubst BCHD_LANES=%,%,$(filter BCHD_LANES=%,$(call setting_of,rtl_defines,$(1)))),8)
+LANES := $(call level_lanes,$(LEVEL))
+OTHER_LEVEL := $(firstword $(filter-out $(LEVEL),$(LEVELS)))
+
+.PHONY: scan-shift scan-shift-damaged reset-x reset-x-rtl reset-x-netlist reset-x-wrong-level check-targets own-checks
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	python3 scripts/scan_shift.py bench --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
@@ -363,24 +369,43 @@ scan-shift-damaged: $(CHECK_NETLIST) $(CHECK_CHAINS) tests/cases/scan_memory_dam
 	  ! grep -q "^FAIL  chain" $(OWNCHECK)/scan_shift_damaged/verdict.txt \
 	  || { echo "scan: a chain failed on the damaged netlist, so the memory check was not what failed"; exit 1; }
 
+# RTL run with the level's defines: $(call reset_x_rtl,folder,lanes expected in CONFIG)
+define reset_x_rtl
+python3 scripts/reset_x.py files --rtl $(CHECK_RTL) --cell-models $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  --memories $(MEMORY_MODELS) --lanes $(2) --out $(1)
+$(call simulate,$(1),reset_x_tb,$(call simulation_defines,$(RTL_DEFINES)) $(call simulation_plusargs,lanes=$(2)))
+endef
+
 reset-x-rtl: $(CHECK_RTL) tests/reset_x_tb.sv
-	python3 scripts/reset_x.py files --rtl $(CHECK_RTL) --cell-models $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  --memories $(MEMORY_MODELS) --out $(OWNCHECK)/reset_x_rtl
-	$(call simulate,$(OWNCHECK)/reset_x_rtl,reset_x_tb)
+	$(call reset_x_rtl,$(OWNCHECK)/reset_x_rtl,$(LANES))
 	python3 scripts/reset_x.py verdict --out $(OWNCHECK)/reset_x_rtl
 
+# The netlist is the level's own, so it takes no defines, but CONFIG is still held to the level's lane count
 reset-x-netlist: $(CHECK_NETLIST) tests/reset_x_tb.sv
 	python3 scripts/reset_x.py files --netlist $(CHECK_NETLIST) --cell-models $(CELL_MODELS) \
-	  --memories $(MEMORY_MODELS) --out $(OWNCHECK)/reset_x_netlist
-	$(call simulate,$(OWNCHECK)/reset_x_netlist,reset_x_tb,$(NETLIST_OPTIONS))
+	  --memories $(MEMORY_MODELS) --lanes $(LANES) --out $(OWNCHECK)/reset_x_netlist
+	$(call simulate,$(OWNCHECK)/reset_x_netlist,reset_x_tb,$(NETLIST_OPTIONS) $(call simulation_plusargs,lanes=$(LANES)))
 	python3 scripts/reset_x.py verdict --out $(OWNCHECK)/reset_x_netlist
+
+# The RTL run expecting the other level's lane count, which must fail on CONFIG and on nothing else. The bench
+# counts the mismatch as a finding, so its error exit is expected too.
+RESET_X_WRONG := $(OWNCHECK)/reset_x_wrong_level
+reset-x-wrong-level: $(CHECK_RTL) tests/reset_x_tb.sv
+	$(call reset_x_rtl,$(RESET_X_WRONG),$(call level_lanes,$(OTHER_LEVEL)))
+	status=0; python3 scripts/reset_x.py verdict --out $(RESET_X_WRONG) > $(RESET_X_WRONG)/verdict.txt || status=$$?; \
+	  cat $(RESET_X_WRONG)/verdict.txt; \
+	  test $$status -eq 1 || { echo "reset X: $(OTHER_LEVEL)'s lane count gave exit $$status, not a failed check"; exit 1; }; \
+	  grep -q "^FAIL  CONFIG\[7:0\] reads $(LANES) lanes" $(RESET_X_WRONG)/verdict.txt \
+	  || { echo "reset X: CONFIG was not found wrong"; exit 1; }; \
+	  ! grep "^FAIL  " $(RESET_X_WRONG)/verdict.txt | grep -v "^FAIL  CONFIG\|^FAIL  the bench counted 1 findings$$\|^FAIL  the simulator ended with status 1$$" \
+	  || { echo "reset X: more than CONFIG failed"; exit 1; }
 
 reset-x: reset-x-rtl reset-x-netlist
 
 check-targets: $(CHECK_DEF)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --setup $(SETUP_DIR)/setup.json $(CHECK_ROUTED)
 
-own-checks: scan-shift scan-shift-damaged reset-x check-targets spares
+own-checks: scan-shift scan-shift-damaged reset-x reset-x-wrong-level check-targets spares
 
 # Sign-off groups that need only the sources, and the early check of the placed layout
 

@@ -7,8 +7,9 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 8;
   localparam int IDLE_CYCLES = 400;
   localparam int READ_TIMEOUT = 16;
-  localparam int LAST_REGISTER = 8'h30;
+  localparam int LAST_REGISTER = 8'h38;
   localparam logic [31:0] ID_VALUE = 32'h4243_4844;
+  localparam int CONFIG_ADDRESS = 8'h04;
 
   // An output is checked from the second rising edge of its clock with its reset low.
   localparam int ARM_EDGES = 2;
@@ -181,10 +182,16 @@ module reset_x_tb;
     s_axil_arvalid = 1'b0;
   endtask
 
+  // Lane count of the level, from +lanes=N
+  int expected_lanes;
+  initial if (!$value$plusargs("lanes=%d", expected_lanes)) $fatal(1, "reset_x: no lane count given (+lanes=N)");
+
   // Reset, idle run and register reads
   int reads = 0;
   int answered_reads = 0;
+  int unknown_reads = 0;
   logic [31:0] id_read = 'x;
+  logic [31:0] config_read = 'x;
   int failures = 0;
 
   initial begin : run
@@ -197,9 +204,12 @@ module reset_x_tb;
 
     for (int address = 0; address <= LAST_REGISTER; address += 4) begin
       read_register(8'(address), answered, data);
+      $display("reset_x: register %02h answered %0d data %h", address, answered, data);
       reads++;
       if (answered) answered_reads++;
+      if (answered && $isunknown(data)) unknown_reads++;
       if (address == 0) id_read = data;
+      if (address == CONFIG_ADDRESS) config_read = data;
     end
     repeat (4) @(negedge clk);
 
@@ -211,10 +221,12 @@ module reset_x_tb;
     $display("reset_x: data m_axis checked %0d unknown %0d", stream_data_checked, stream_data_unknown);
     $display("reset_x: data s_axil_r checked %0d unknown %0d", read_data_checked, read_data_unknown);
     $display("reset_x: data s_axil_b checked %0d unknown %0d", write_response_checked, write_response_unknown);
-    $display("reset_x: reads %0d answered %0d id %h", reads, answered_reads, id_read);
+    $display("reset_x: reads %0d answered %0d unknown %0d id %h", reads, answered_reads, unknown_reads, id_read);
+    $display("reset_x: lanes config %0d expected %0d", config_read[7:0], expected_lanes);
     $display("reset_x: unknown at start %0d of %0d", unknown_at_start, CONTROLS);
     if (stream_data_unknown != 0 || read_data_unknown != 0 || write_response_unknown != 0) failures++;
-    if (answered_reads != reads || id_read !== ID_VALUE) failures++;
+    if (answered_reads != reads || unknown_reads != 0 || id_read !== ID_VALUE) failures++;
+    if (config_read[7:0] !== 8'(expected_lanes)) failures++;
     if (unknown_at_start == 0) failures++;
     $display("reset_x: done after %0d cycles", cycle);
     if (failures != 0) $error("reset_x: %0d findings", failures);
