@@ -20,6 +20,11 @@ module bchd_sram_gate_tb;
     return macro < SLOTS ? {34{1'b1}} : {6'd0, {28{1'b1}}};
   endfunction
 
+  // Macro enable
+  function automatic logic chip_enable(logic enable, logic write, logic scan_en, logic test_mode);
+    return enable & ~scan_en & (write | ~test_mode);
+  endfunction
+
   logic clk = 1'b0;
   always #CLK_HALF_PERIOD clk = ~clk;
 
@@ -55,7 +60,7 @@ module bchd_sram_gate_tb;
       .we_in  (write[m]),
       .wd_in  (write_data[m]),
       .clk    (clk),
-      .ce_in  (enable[m] & ~test_mode)
+      .ce_in  (chip_enable(enable[m], write[m], scan_en, test_mode))
     );
 
     assign read_data[m] = data;
@@ -86,7 +91,7 @@ module bchd_sram_gate_tb;
       .we_in  (write[INDEX]),
       .wd_in  (write_data[INDEX][27:0]),
       .clk    (clk),
-      .ce_in  (enable[INDEX] & ~test_mode)
+      .ce_in  (chip_enable(enable[INDEX], write[INDEX], scan_en, test_mode))
     );
 
     assign read_data[INDEX] = {6'd0, data};
@@ -122,23 +127,31 @@ module bchd_sram_gate_tb;
   endfunction
 
   // Scoreboard
-  // Every enabled access returns the old word in the next cycle and the output holds until the next access.
-  // A macro must see a clock edge in exactly the cycles in which enable or scan_en is high. test_mode stays off
-  // the gate, so an enabled cycle in test mode still clocks the macro, with ce_in low.
+  // A macro is enabled only outside scan shift, and in test mode only for a write, so shift leaves every word as
+  // it was and a word written in test mode can be read back afterwards. An access that reaches the macro returns
+  // the old word in the next cycle, and the output holds until the next one. The gate still clocks the macro in
+  // exactly the cycles in which enable or scan_en is high, so a blocked access gets its edge with ce_in low.
   logic [33:0] shadow [MACROS][256];
   logic [33:0] expected_data [MACROS];
   int          expected_edges [MACROS];
   int          accesses [MACROS];
+  int          test_mode_writes = 0;
+  int          blocked_reads = 0;
+  int          shift_accesses = 0;
   int          cycles_checked = 0;
   bit          checking = 1'b0;
 
   always @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       if ((enable[m] | scan_en) === 1'b1) expected_edges[m]++;
-      if ((enable[m] & ~test_mode) === 1'b1) begin
+      if (chip_enable(enable[m], write[m], scan_en, test_mode) === 1'b1) begin
         expected_data[m] = shadow[m][address[m]];
         if (write[m]) shadow[m][address[m]] = write_data[m];
         accesses[m]++;
+        if (checking && test_mode) test_mode_writes++;
+      end else if (checking && enable[m] === 1'b1) begin
+        if (scan_en) shift_accesses++;
+        else blocked_reads++;
       end
     end
   end
@@ -332,7 +345,7 @@ module bchd_sram_gate_tb;
   endtask
 
   task automatic test_modes();
-    // Accesses asked for in test mode, the first in the cycle that test_mode rises
+    // Writes and reads in test mode, the first in the cycle that test_mode rises
     next_test_mode = 1'b1;
     for (int turn = 0; turn < 10; turn++) begin
       for (int m = 0; m < MACROS; m++) begin
@@ -342,18 +355,19 @@ module bchd_sram_gate_tb;
       step();
     end
 
-    // Shift: the clock passes, and still no access
+    // Shift in test mode
     next_scan_en = 1'b1;
     for (int turn = 0; turn < 10; turn++) begin
       for (int m = 0; m < MACROS; m++) begin
         if (turn % 3 != 0) write_word(m, 70 + turn, random_data(m));
+        else read_word(m, 5);
       end
       step();
     end
     next_scan_en = 1'b0;
     idle(3);
 
-    // The first cycle after test mode reads words written before it and asked to be written in it
+    // Back to functional mode
     next_test_mode = 1'b0;
     for (int m = 0; m < MACROS; m++) read_word(m, 5);
     step();
@@ -361,6 +375,37 @@ module bchd_sram_gate_tb;
       for (int m = 0; m < MACROS; m++) read_word(m, word);
       step();
     end
+    idle(3);
+
+    // Shift outside test mode
+    next_scan_en = 1'b1;
+    for (int turn = 0; turn < 8; turn++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (turn % 2 == 0) write_word(m, 80 + turn, random_data(m));
+        else read_word(m, 70 + turn);
+      end
+      step();
+    end
+    next_scan_en = 1'b0;
+    idle(2);
+    for (int word = 80; word < 88; word++) begin
+      for (int m = 0; m < MACROS; m++) read_word(m, word);
+      step();
+    end
+
+    // test_mode and scan_en for one cycle
+    next_test_mode = 1'b1;
+    next_scan_en = 1'b1;
+    for (int m = 0; m < MACROS; m++) write_word(m, 90, random_data(m));
+    step();
+    next_test_mode = 1'b0;
+    next_scan_en = 1'b0;
+    for (int m = 0; m < MACROS; m++) write_word(m, 91, random_data(m));
+    step();
+    for (int m = 0; m < MACROS; m++) read_word(m, 90);
+    step();
+    for (int m = 0; m < MACROS; m++) read_word(m, 91);
+    step();
     idle(3);
   endtask
 
@@ -423,6 +468,12 @@ module bchd_sram_gate_tb;
     $display("%0d cycles checked; accesses %0d %0d %0d %0d; clock edges at the macros %0d %0d %0d %0d", cycles_checked,
              accesses[0], accesses[1], accesses[2], accesses[3], gated_edges[0], gated_edges[1], gated_edges[2],
              gated_edges[3]);
+    $display("writes in test mode %0d; reads blocked in test mode %0d; accesses blocked in shift %0d",
+             test_mode_writes, blocked_reads, shift_accesses);
+
+    // Coverage of the enable rule
+    if (test_mode_writes == 0 || blocked_reads == 0 || shift_accesses == 0) fail("the enable rule is not exercised");
+
     if (errors == 0) begin
       $display("PASS");
     end else begin
