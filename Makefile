@@ -179,11 +179,13 @@ doc-images: $(FINAL).png
 # Tool commands of the metal-only ECO round, kept for the next change
 include tools/eco.mk
 
-# Whole sign-off of both levels, one after the other, each from its own build folder. The layer RC correlation
-# of both runs last, and make fails while its target is missed at either level.
+# Whole sign-off of both levels, one after the other, each from its own build folder, then the landing and
+# reset-count testbenches on release 4.0's RTL, where they must fail. The layer RC correlation of both runs
+# last, and make fails while its target is missed at either level.
 signoff:
 	$(MAKE) --no-print-directory LEVEL=bchd signoff-level
 	$(MAKE) --no-print-directory LEVEL=bchd_lanes10 signoff-level
+	$(MAKE) --no-print-directory release-4-0-benches
 	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level rc-correlation || status=1; done; \
 	  exit $$status
 

@@ -27,11 +27,13 @@ level it builds the level's frozen start from its release commit (release 2.1's 
 release 3.0's for the derivative, each held to the sha256 of its signed-off DEF), builds the layout, and runs
 the whole ``signoff run`` of the level's configuration. It then runs the own checks on the routed netlist and
 DEF (scan shift through every chain with the memories' contents, the same on a damaged netlist where it must
-fail, the four-state reset simulation, the layout targets, the spare check), the equivalence proof of the
+fail, the four-state reset simulation with the level's defines and lane count, the same expecting the other
+level's lane count, where it must fail, the layout targets, the spare check), the equivalence proof of the
 final netlist against the RTL, the spare check on a damaged copy, the stage margins, the repair-area breakdown,
 the hand-made mutants with the unit benches, the padded-lane mutants for the derivative, and the DRC windows
-of the level's seed list. After both levels the layer RC correlation of each runs, and make ends with an error
-while that target is missed at either level.
+of the level's seed list. After both levels, ``release-4-0-benches`` runs the landing and reset-count
+testbenches on release 4.0's RTL, where they must fail. The layer RC correlation of each level runs last, and
+make ends with an error while that target is missed at either level.
 
 A draw of the sign-off's DRC judges 44 of the die's 216 windows, and one draw's deck run takes about four
 minutes of the whole machine. Each level's settings therefore list only the seeds that ``make
@@ -86,7 +88,14 @@ Each runs on the level that ``LEVEL`` names.
        the unit testbenches that kill them
    * - ``refresh-mutants``, ``corrected-max-mutants``, ``unit-benches``, ``gate-mutants``, ``padded-mutants``
      - the hand-made mutants of the refresh, ``CORRECTED_MAX`` and padded-lane logic against their benches, the
-       unit bench of the gated SRAM wrappers, and the clock-gate mutants against it
+       unit bench of the gated SRAM wrappers with the test-mode landing and core-reset count benches at both
+       lane counts, and the clock-gate and enable mutants against the wrapper bench
+   * - ``release-4-0-benches``
+     - the test-mode landing and core-reset count benches on release 4.0's RTL, taken from its commit, where
+       each must fail with its own errors at both lane counts (this needs the repository's history)
+   * - ``reset-x-rtl``, ``reset-x-netlist``, ``reset-x-wrong-level``
+     - the four-state reset simulation of the level's RTL and netlist, and the RTL run expecting the other
+       level's lane count in ``CONFIG``, which must fail on that alone
    * - ``equivalence``, ``equivalence-final``
      - the equivalence proof of the placed and of the final netlist against the RTL with the level's defines
    * - ``drc-windows``
