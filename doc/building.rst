@@ -104,14 +104,17 @@ Each runs on the level that ``LEVEL`` names.
      - the placed and routed pictures, and the README's reduced copy of ``bchd``'s
 
 The metal-only ECO scripts of release 2.1 (``flow/eco/``, ``scripts/eco_*.py``, ``tools/eco.mk`` and
-``tools/eco_hooks.tcl``) stay for the next change.
+``tools/eco_hooks.tcl``) stay for the next change. The current layouts do not use them, and neither ``make
+signoff`` nor CI runs them from this commit. They run at release 2.1's commit ``7940723``, where ``make eco``
+applies the ECO to release 2.0's layout, and ``make release-2-1`` runs them there.
 
 Continuous integration
 ----------------------
 
 CI runs ``.ci/run``, which installs what the checks need and then runs the test command, ``make test``. Its
 parts run side by side, each in order inside and each printing its time: the model's tests with the unit bench
-of the gated SRAM wrappers and its clock-gate mutants, and for each level three separate runs of ``signoff
+of the gated SRAM wrappers, the test-mode landing and core-reset count benches at both lane counts and the
+wrapper's clock-gate and enable mutants, and for each level three separate runs of ``signoff
 run`` (``--only lock,design,bench``, ``--only coverage`` and ``--only mutants``, each with its own ``--out``)
 and the flow from synthesis through placement with its constraint, supply, floorplan and scan checks, the
 equivalence proof of the placed netlist, ``signoff run --early`` on the placed DEF and the own checks on the
