@@ -27,6 +27,6 @@ set m9_width 1.2
 set m9_pitch 6.0
 
 # Sign-off: the frozen check's start, and the DRC window draws that, with the whole run's own, hold every
-# window with cells of release 3.0's layout, which this level keeps (make drc-seed-cover, seeds 1 to 64)
+# window with cells of the final layout (make drc-seed-cover, seeds 1 to 48)
 set frozen_start build/release_2_1/bchd.def
-set drc_seeds {1 11 15 16 17 20 27 30 33 36 37 43 47 57}
+set drc_seeds {1 6 7 9 16 18 19 36 37 41 42 44 46 47}

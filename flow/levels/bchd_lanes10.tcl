@@ -27,6 +27,6 @@ set m9_width 1.2
 set m9_pitch 6.0
 
 # Sign-off: the frozen check's start, and the DRC window draws that, with the whole run's own, hold every
-# window with cells of the derivative's final layout (make drc-seed-cover on run 49, seeds 1 to 64)
+# window with cells of the derivative's final layout (make drc-seed-cover, seeds 1 to 48)
 set frozen_start build/release_3_0/bchd.def
-set drc_seeds {1 3 6 7 9 16 19 22 33 36 37 59}
+set drc_seeds {1 2 3 5 6 7 8 9 16 19 22 26 36 37 44}
