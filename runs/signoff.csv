@@ -4,7 +4,7 @@ bchd,cell_area_um2,8725.97
 bchd,core_area_um2,19017.8
 bchd,die_area_um2,19630.5
 bchd,excepted_endpoints,0
-bchd,exceptions,4
+bchd,exceptions,3
 bchd,hold_slack_ns,0.012411
 bchd,period_ns,1.176
 bchd,power_mw,33.3714
@@ -30,7 +30,7 @@ bchd_lanes10,cell_area_um2,9387.09
 bchd_lanes10,core_area_um2,19658.5
 bchd_lanes10,die_area_um2,20281.4
 bchd_lanes10,excepted_endpoints,0
-bchd_lanes10,exceptions,4
+bchd_lanes10,exceptions,3
 bchd_lanes10,hold_slack_ns,0.014347
 bchd_lanes10,period_ns,1.176
 bchd_lanes10,power_mw,35.7878
