@@ -26,7 +26,7 @@ bchd_corrected_max,synth_cells,55877
 bchd_corrected_max,timed_endpoints,34141
 bchd_corrected_max,wire_length_um,503012
 bchd_lanes10,bench_codeword_cycles,853
-bchd_lanes10,cell_area_um2,9387.09
+bchd_lanes10,cell_area_um2,9433.38
 bchd_lanes10,core_area_um2,19658.5
 bchd_lanes10,die_area_um2,20281.4
 bchd_lanes10,excepted_endpoints,0
@@ -35,6 +35,6 @@ bchd_lanes10,hold_slack_ns,0.014347
 bchd_lanes10,period_ns,1.176
 bchd_lanes10,power_mw,35.7878
 bchd_lanes10,setup_slack_ns,0.047753
-bchd_lanes10,synth_cells,59629
+bchd_lanes10,synth_cells,60207
 bchd_lanes10,timed_endpoints,34311
-bchd_lanes10,wire_length_um,561964
+bchd_lanes10,wire_length_um,581550
