@@ -66,17 +66,17 @@ derivative's sign-off of run 49 in the run table, which runs 50, 52 and 53 repea
      - ``VSS`` at x = 0.492 + 6k um and ``VDD`` at 3.492 + 6k um from the copy's origin
      - ``VSS`` at x = 3.30 + 6k um and ``VDD`` at 0.30 + 6k um from the copy's origin
    * - Static IR drop of the block, ``VDD`` and ``VSS``
-     - 0.38% and 0.43%
-     - 0.33% and 0.39%
+     - 0.36% and 0.38%
+     - 0.35% and 0.38%
    * - Power on the sustained workload at TT
-     - 33.4 mW
-     - 35.8 mW (cells 20.3 mW, SRAMs 15.5 mW of which 12.5 mW fixed by the specification)
+     - 33.5 mW
+     - 35.7 mW (12.5 mW of it fixed by the specification for the SRAMs)
    * - Mean clock arrival at the port registers, ``clk`` and ``s_axil_aclk``, SS, TT and FF
      - 175.8 and 168.4, 131.6 and 123.6, 107.7 and 97.9 ps
      - 183.0 and 179.2, 135.4 and 131.8, 109.8 and 104.3 ps
    * - Scan chains
-     - 0 to 5 of 1,146 flops, 6 of 1,143, 7 of 274 on ``s_axil_aclk``
-     - 0 to 6 of 1,151 flops, 7 of 274 on ``s_axil_aclk``
+     - 0 to 5 of 1,148 flops, 6 of 1,142, 7 of 274 on ``s_axil_aclk``
+     - 0 to 5 of 1,153 flops, 6 of 1,150, 7 of 274 on ``s_axil_aclk``
    * - Spare clusters
      - 137 (2,192 cells)
      - 136 (2,176 cells)
@@ -136,8 +136,8 @@ pitch for each rail, and join the block by overlap on M9. Under MY the centres m
 The specification allows 2% static IR drop on each rail, and the drops of the block and the controller's grid
 add. The block's share is 0.5% of each rail, and the controller's grid, up to the block's M9 pins, may drop the
 other 1.5% (10.5 mV) on ``VDD`` and on ``VSS``, for ``bchd`` and ``bchd_lanes10`` alike. With ideal supplies at
-its M9 pins ``bchd`` drops 0.38% (2.7 mV) on ``VDD`` and 0.43% (3.0 mV) on ``VSS``, both worst at a clock buffer
-near the middle of the die (100.2, 70.0 um), and ``bchd_lanes10`` drops 0.33% and 0.39%. These figures take
+its M9 pins ``bchd`` drops 0.36% (2.5 mV) on ``VDD`` and 0.38% (2.6 mV) on ``VSS``, both worst at clock buffers
+east of the middle of the die, and ``bchd_lanes10`` drops 0.35% and 0.38% (run 56). These figures take
 each 256x34 at 1.5 mW and the 64x28 at 0.5 mW, as the specification states, on top of their Liberty power.
 
 Clocks
@@ -150,7 +150,8 @@ those paths are internal, so the timing models cannot show them. The top has to 
 clock tree.
 
 The timing models carry the insertion delays, and the port budgets count from the mean clock arrival at the
-block's port registers. For balancing, the sign-off gives these mean arrivals from the clock pins:
+block's port registers. For balancing, the sign-off of release 4.0's layout gave these mean arrivals from the
+clock pins. Release 4.1's hand-off, with the new layout's arrivals, has not been made:
 
 .. list-table:: Mean clock arrival at the port registers, ps
    :header-rows: 1
@@ -198,8 +199,8 @@ written in a session of its own corner.
 Scan
 ----
 
-There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, each on one clock. Chains 0 to 5 hold 1,146
-flops and chain 6 holds 1,143, all on ``clk``. Chain 7 holds the 274 ``s_axil_aclk`` flops, those of
+There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, each on one clock. Chains 0 to 5 hold 1,148
+flops and chain 6 holds 1,142, all on ``clk``. Chain 7 holds the 274 ``s_axil_aclk`` flops, those of
 ``CORRECTED_MAX`` among them. The 137 spare flops stand outside the chains. For shift,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` keeps the SRAMs disabled, so
 their contents survive scan shift. Every scan flop has only an inverted output, so the data inverts at each
