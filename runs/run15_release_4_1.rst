@@ -184,7 +184,9 @@ Coverage is 100% of lines and branches at both levels. The drawn mutants gave 30
 and 0.35% and 0.38% at the derivative, inside the 0.5% share. The own checks passed at both levels: scan shift through every chain with
 the memories' contents and its damaged copy, the four-state reset check on the level's RTL and netlist and its
 run against the other level's lane count, the layout targets and the spare check. Each final netlist was proved
-equal to its RTL with ``test_mode`` free. The stage margins passed at ``bchd``:
+equal to its RTL with ``test_mode`` free. The hand-made mutants were all caught at both levels (refresh 12 of 12,
+``CORRECTED_MAX`` 20 of 20, wrapper 11 of 11, and padded lanes 2 of 2 at the derivative), and the unit and lane
+benches passed. The stage margins passed at ``bchd``:
 
 .. code-block:: text
 
