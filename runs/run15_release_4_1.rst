@@ -283,7 +283,7 @@ What failed and what went unchecked
   redone only when their inputs' content changes, so no layout stage of ``bchd`` ran again, and both final DEFs
   have the sha256 of run 54's. The clone was moved from ``cd2a457`` to ``ed18058`` while ``bchd``'s sign-off ran,
   before any check read the derivative's rows of the record file.
-* To fit the session, the derivative's part of run 56 ran as its own make beside ``bchd``'s DRC window draws, so
+* To save time, the derivative's part of run 56 ran as its own make beside ``bchd``'s DRC window draws, so
   two sign-off runs overlapped, with memory to spare. The derivative's DRC window draws were stopped unfinished.
   Run 54's build judged 136 of its 184 windows with cells, and the other 48 are not judged. After both levels,
   ``make signoff`` runs ``release-4-0-benches`` and the RC correlation. These ran by hand, the RC correlation in
